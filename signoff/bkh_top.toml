@@ -1,0 +1,40 @@
+include = "signoff/bkh_top.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bkh_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bkh_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "bkh_slice"
+lef = "build/bkh_slice/views/bkh_slice.lef"
+gds = "build/bkh_slice/final/bkh_slice.gds"
+lib = { slow = "build/bkh_slice/views/bkh_slice_SS.lib", typical = "build/bkh_slice/views/bkh_slice_TT.lib", fast = "build/bkh_slice/views/bkh_slice_FF.lib" }
+
+[[macro]]
+name = "bkh_comp"
+lef = "build/bkh_comp/views/bkh_comp.lef"
+gds = "build/bkh_comp/final/bkh_comp.gds"
+lib = { slow = "build/bkh_comp/views/bkh_comp_SS.lib", typical = "build/bkh_comp/views/bkh_comp_TT.lib", fast = "build/bkh_comp/views/bkh_comp_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[files]
+synth = "build/bkh_top/synth/bkh_top.v"
+def = "build/bkh_top/final/bkh_top.def"
+gds = "build/bkh_top/final/bkh_top.gds"
