@@ -9,9 +9,11 @@ near. It runs at 1.125 GHz (888 ps) in ASAP7 and is built in three levels: the
 top ``bkh_top``, four copies of the convolver slice ``bkh_slice`` and one
 compositor ``bkh_comp``.
 
-The port-level view, with every register and every case where two requests
-meet, is in the interface notes (doc/interface.rst). This document gives the
-function, the arithmetic, the sizes and the physical plan.
+This is the plan of the block: function, arithmetic, memories, clocks,
+resets, floorplan and budgets. What is seen at the ports and registers, and
+the outcome wherever two requests meet, is given in the Bradinga-BKH
+interface specification. The reference model in ``model/`` is written from
+this document and is bit-exact at the ports.
 
 Data flow
 ---------
@@ -38,7 +40,8 @@ settings. ``WIDTH`` is a multiple of 4 from 8 to 1,024 and ``HEIGHT`` runs
 from 1 to 1,024. The front end counts pixels against these sizes to find row
 and frame ends. ``s_pix_tlast`` and ``s_pix_tuser`` are accepted with each
 pixel but do not segment the stream, so a source must send exactly
-``WIDTH x HEIGHT`` pixels per frame.
+``WIDTH x HEIGHT`` pixels per frame. A frame boundary at the input is the
+cycle in which the front end takes the first pixel of a frame.
 
 The stripe width is ``SW = WIDTH/4``. Output stream ``s`` carries image
 columns ``s*SW`` to ``s*SW + SW - 1`` of every row, ``SW`` pixels per row, with
@@ -83,7 +86,8 @@ word    contents
 1+b     reciprocal of bin ``b`` in [15:0], radius of bin ``b`` in [18:16]
 ======  ==============================================
 
-Unused bits are zero.
+Unused bits are zero. The radius is sent as programmed, and the slice clamps
+it. ``st_last`` is low on settings words.
 
 Bin result, 48 bits, on ``res_data``: R in [11:0], G in [23:12], B in [35:24]
 and coverage A in [47:36], each unsigned with full scale near 4,096.
@@ -140,21 +144,23 @@ Disc
   ``|dy|`` and the pixel count ``N`` of the disc (a dash is a row outside the
   disc).
 
-  ======  ======  ======  ======  ======  ====
-  RADIUS  dy=0    |dy|=1  |dy|=2  |dy|=3  N
-  ======  ======  ======  ======  ======  ====
-  0       0       \-      \-      \-      1
-  1       0       \-      \-      \-      1
-  2       1       0       \-      \-      5
-  3       1       1       \-      \-      9
-  4       2       1       0       \-      13
-  5       2       2       1       \-      21
-  6       3       2       2       0       29
-  7       3       3       2       1       37
-  ======  ======  ======  ======  ======  ====
+  ======  ======  ============  ============  ============  ====
+  RADIUS  dy=0    ``|dy| = 1``  ``|dy| = 2``  ``|dy| = 3``  N
+  ======  ======  ============  ============  ============  ====
+  0       0       \-            \-            \-            1
+  1       0       \-            \-            \-            1
+  2       1       0             \-            \-            5
+  3       1       1             \-            \-            9
+  4       2       1             0             \-            13
+  5       2       2             1             \-            21
+  6       3       2             2             0             29
+  7       3       3             2             1             37
+  ======  ======  ============  ============  ============  ====
 
-  With ``WINDOW_ROWS`` below 7, a radius above ``WINDOW_ROWS/2`` is clamped
-  to the largest that fits.
+  The slice uses ``min(RADIUS, WINDOW_ROWS)``. That is the largest radius
+  whose disc fits the window, because ``RADIUS = WINDOW_ROWS`` needs
+  ``(WINDOW_ROWS-1)/2`` rows and columns on each side and one more half pixel
+  does not fit. At 7 rows every radius is used as programmed.
 
 Span and disc sums
   For output row ``y``, output column ``x`` (0 to ``SW - 1`` within the
@@ -194,6 +200,88 @@ Settings
   starts. The slice does not accept a settings word while a pending set is
   still waiting, so the front end holds the next frame back.
 
+Line buffer and prefetch
+------------------------
+
+A slot holds one stripe row of ``SW + 6`` records, three to a 126-bit word
+with bits [127:126] zero. At ``SW = 256`` a row is 262 records, which is 87
+full words and one record in word 87, so 88 words. The slice has
+``WINDOW_ROWS + 1`` slots: seven hold the rows of the current window and the
+eighth takes the row being written. Slot ``i`` lives in macro ``i/2``, and
+each slot uses its own half of the macro's 256 words, so two slots of 88
+words fit.
+
+We give each window row a prefetch buffer of three words. A read in flight
+counts as an occupied entry, and the word in use stays counted until its
+last record has entered the window.
+
+- A buffer requests a read whenever it has a free entry.
+- Each macro grants one read per cycle. When both of its slots request, the
+  slot that was not granted last wins, so a request waits at most one cycle.
+- A write of the packer takes a cycle in which neither slot of that macro
+  requests. It never displaces a read, and the packer holds its words until
+  then.
+- A buffer fetches ahead for the next sweep from the slot that the next
+  sweep's row uses, so a change of bin or of output row costs no cycle.
+
+Sweep arithmetic
+  A read granted in cycle ``g`` gives macro output in ``g + 1`` and the word
+  can enter the window in ``g + 2``. Let a word be used up at the end of
+  cycle ``t``. The buffer requests in ``t + 1``, is granted by ``t + 2`` and
+  has the new word by ``t + 4``. The two words left in the buffer hold at
+  least four records, because at most one word of a sweep is short and it
+  holds at least one record, so the new word is first needed in ``t + 5``.
+  The worst case is the end of a sweep at ``SW = 256``. Word 85 is used up
+  after cycle 257, words 86 and 87 cover cycles 258 to 261, and word 0 of the
+  next sweep arrives by cycle 261 for use in 262. With two words the buffer
+  would have room only after cycle 260 and word 0 would arrive in cycle 263
+  or 264. Every sweep would then take 264 cycles and a row 4,224, over the
+  4,192 of the requirements.
+
+Port load
+  Three macros carry two window rows, which need 176 reads in 262 cycles
+  (67% of the port). The fourth carries one window row and the write slot,
+  88 reads and at most 88 writes per row. The write rate is bounded by the
+  input, one pixel per cycle, which gives a stripe row in no fewer than
+  ``SW + 6`` cycles. The free cycles therefore always cover the writes.
+
+Slot turnover
+  A slot is written only after every sweep that needs its old row has
+  issued its last read of it. Until then the packer waits, and ``st_ready``
+  falls when the slice's input buffer is full. Rows of the next frame may
+  fill free slots while the last rows of a frame are swept. The last output
+  row of a frame needs four slots and the first output row of the next
+  frame needs four, so eight slots let frames follow without a gap.
+
+Third word
+  The third entry adds 126 flops to each of the seven window rows, 882 per
+  slice, and the first synthesis must include them before the outline is
+  fixed.
+
+Window height
+-------------
+
+``WINDOW_ROWS`` sets the window height, its width (``WINDOW_ROWS + 1``
+columns), the stripe overlap ``(WINDOW_ROWS-1)/2``, the sweep length
+``SW + WINDOW_ROWS - 1`` and the largest radius. Cycles per pixel-bin do not
+change with it. The requirements accept 5 to 9. The reference model takes
+the height as a parameter and is checked at 5 and 7.
+
+=====  =======  ===============  ==================  ================
+rows   overlap  sweep at SW 256  row at 16 bins      largest RADIUS
+=====  =======  ===============  ==================  ================
+5      2        260              4,160               5 (2.5 pixels)
+7      3        262              4,192               7 (3.5 pixels)
+9      4        264              4,224               7 (3.5 pixels)
+=====  =======  ===============  ==================  ================
+
+Nine rows are not used. A row then takes 4,224 cycles, over the 4,192 limit,
+the buffer needs ten slots and a fifth macro per slice, and the 3-bit radius
+cannot use the extra rows. We choose between 5 and 7 after the first
+synthesis. At 5 rows the slice keeps eight slots in four macros, so the
+floorplan and the count of 24 macros do not change. The two spare slots let
+the input run one row further ahead.
+
 Compositor
 ----------
 
@@ -217,13 +305,34 @@ Hazards
   A result is taken only when its bank is not written in that cycle and its
   column is not among the write-backs in flight. Otherwise it waits.
 
+Because a result's coverage is at most ``4 * 1023 = 4092``, an opaque layer
+lets ``4/4096`` of the layers behind it through. Black over white therefore
+gives 1 rather than 0.
+
+Throughput
+----------
+
+- Slice: one pixel-bin per cycle, so a row of ``SW = 256`` with all 16 bins
+  takes ``16 * 262 = 4192`` cycles, exactly the requirement.
+- Input: a row of 1,024 pixels takes 1,024 cycles, a quarter of that.
+- Compositor: one result per cycle per lane. A lane waits only on a bank or
+  column hazard, which needs a stripe narrower than the read-to-write depth
+  or a gap after back-pressure.
+- Outputs: 256 pixels per row per stream, so a stream is busy for at most
+  256 of 4,192 cycles.
+
+The top testbench's workload prints ``FIGURE row_cycles N``, the mean number
+of cycles between row ends on the slowest output stream in steady state for
+a 1,024-column frame whose windows hold all 16 bins, with outputs always
+ready. Its goal is at most 4,192.
+
 Registers and commit
 --------------------
 
-The registers are listed in the interface notes. Writes land in a shadow set
-in the APB clock domain. Writing 1 to ``CONTROL.COMMIT`` starts a commit.
-The shadow set is then held stable, and the commit crosses to the core clock
-by a four-phase request and acknowledge, each through a two-flop
+The registers are listed in the interface specification. Writes land in a
+shadow set in the APB clock domain. Writing 1 to ``CONTROL.COMMIT`` starts a
+commit. The shadow set is then held stable, and the commit crosses to the
+core clock by a four-phase request and acknowledge, each through a two-flop
 synchronizer.
 
 The core side copies the shadow set into a staging set. It confirms that the
@@ -240,14 +349,20 @@ reset. When the configured level is low, the committed flag is set and no
 commit is running, the APB side starts a commit by itself. ``s_pix_tready``
 stays low until the core holds an active or pending set.
 
+The shadow set crosses as qualified data. It is stable from the APB edge
+that raises the request until the commit has ended, and the core copies it
+no earlier than two core edges after the request rose. Paths from the shadow
+set to the staging set are therefore bounded to one core period (888 ps) in
+the constraints rather than timed against ``apb_clk``.
+
 Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously at
 their pins and released through a two-flop synchronizer in their own domain.
-Every other flop has a synchronous reset. Each partition retimes its
-``rst_n`` through two local stages. Clock gates are open while their domain
-is in reset.
+Every other flop has a synchronous reset. The top's own flops take the
+synchronizer's output directly. Each partition retimes its ``rst_n`` through
+two local stages. Clock gates are open while their domain is in reset.
 
 A core reset alone clears the front end, the slices, the compositor, the
 output buffers, the staging, pending and active sets and the configured
@@ -255,9 +370,293 @@ level. The APB registers keep their values, and the APB side copies the
 committed set again. An APB reset alone clears the shadow set, the committed
 flag and any commit in progress. The core keeps its sets.
 
+Memories are not cleared. No logic reads a line buffer word before it was
+written, because the slot masks are cleared and a slot is swept only after
+its row arrived. No accumulator word is read into a result before it was
+written, because the first sweep of a row takes the stored word as zero.
+
 ``s_pix_tready`` and ``m_out<s>_tvalid`` are forced low from the moment
 ``core_rst_n`` falls, through the asynchronous assertion of the synchronizer.
 ``apb_pready`` stays low while the APB domain is in reset.
 
-Minimum reset lengths, with both clocks running: ``core_rst_n`` low for 8
-``core_clk`` cycles, ``apb_rst_n`` low for 4 ``apb_clk`` cycles.
+Minimum length
+  We count only the time the pin is low, and not the two cycles by which the
+  synchronizer lengthens every reset at its release. A reset must be long
+  enough that every flop of its domain takes it, and that the other domain
+  sees the crossing signals of the reset domain at their reset values,
+  together with any answer the other domain gives to them. Edge ``k``
+  after the fall comes at most ``k`` cycles after it. We hold the pin low up
+  to the last edge that is needed and add one cycle for the setup time at
+  that edge and as margin.
+
+  ``core_rst_n``, in core cycles of 888 ps:
+
+  ======  =========================================================
+  edge    event
+  ======  =========================================================
+  0       pin falls, synchronizer output falls at once, ``s_pix_tready``
+          and every ``m_out<s>_tvalid`` fall
+  1       top core flops reset, ``acknowledge`` and the configured level
+          fall, the request synchronizer is already clear
+  2       first partition retiming stage low
+  3       partition flops reset. Gated registers take it too, because the
+          gate's enable (``enable | ~rst_n``) passed the gate's latch in the
+          low phase before this edge.
+  7       an ``apb_clk`` edge has sampled ``acknowledge`` and the configured
+          level low: 6 core cycles (5.33 ns) after edge 1 cover one
+          ``apb_clk`` period of 5 ns with its setup time
+  ======  =========================================================
+
+  No answer comes back, because the APB side changes no crossing signal
+  when the acknowledge or the configured level falls. Edge 7 and one more
+  cycle give 8 cycles (7.1 ns).
+
+  ``apb_rst_n``, in APB cycles of 5 ns:
+
+  ======  =========================================================
+  edge    event
+  ======  =========================================================
+  0       pin falls, synchronizer output falls, ``apb_pready`` falls
+  1       APB flops reset. The request, the shadow set and the committed
+          flag fall together, and the register clock gates open through
+          their latch in the low phase before this edge.
+  2       the core has sampled the request low (two synchronizer stages,
+          at most 2.7 ns) and dropped its acknowledge (at most 3.6 ns)
+  3       the acknowledge's fall has been stable for a whole APB period at
+          the APB side's synchronizer input
+  ======  =========================================================
+
+  Edge 3 and one more cycle give 4 cycles (20 ns).
+
+  Both resets together need no more, because each synchronizer toward the
+  other domain is cleared asynchronously by its own reset. A core reset of 8
+  cycles and an APB reset of 4 cycles may overlap in any way, and the order
+  of release is free. Both clocks must run during a reset.
+
+Pipelines and handshakes inside a domain add nothing, because every flop is
+cleared at one edge. The release then takes two edges at the synchronizer
+(three if its first stage goes metastable) and, in a partition, two more at
+its retiming stages.
+
+Ports in reset
+  =================================  ==============================  ==========================
+  port                               core domain in reset            APB domain in reset
+  =================================  ==============================  ==========================
+  ``s_pix_tready``                   low from the pin's fall, and    unchanged
+                                     after release until a set has
+                                     been loaded
+  ``m_out<s>_tvalid``                low from the pin's fall         unchanged
+  ``m_out<s>_tdata``, ``tlast``      not qualified                   unchanged
+  ``apb_pready``                     unchanged                       low
+  ``apb_prdata``, ``apb_pslverr``    unchanged                       zero
+  ``scan_out``                       follows the chains              follows the chains
+  =================================  ==============================  ==========================
+
+  Inside, every ``st_*`` and ``res_*`` valid and every ready is low while the
+  core domain is in reset.
+
+Clocks
+------
+
+=============  =========  ==========================================================
+clock          period     use
+=============  =========  ==========================================================
+``core_clk``   888 ps     front end, slices, compositor, output buffers, core side of
+                          the commit
+``apb_clk``    5 ns       APB registers, shadow set, request side of the commit
+both, shift    10 ns      scan shift with ``scan_en`` high
+=============  =========  ==========================================================
+
+- ``core_clk`` and ``apb_clk`` are asynchronous. Only the request, the
+  acknowledge and the configured level cross, each through a two-flop
+  synchronizer, and the shadow set crosses as qualified data.
+- The top builds the ``core_clk`` tree from the west pin along the south
+  channel to each slice's clock pin (middle of its south edge) and to the
+  compositor's clock pin. Partitions build their own trees, and the top
+  balances to the insertion delay that each partition's view gives.
+- SRAM clock pins hang on the register tree, not on a tree of their own.
+- ``apb_clk`` stays in the west channel.
+- Clock gates are ``ICGx*_ASAP7_75t_R`` behind ``bkh_clock_gate``, with the
+  test enable on ``scan_en``. Gated groups are the slice window and prefetch
+  registers, the slice span sums, each compositor lane and the APB
+  registers.
+- Corners are SS (0.63 V, 100 C) for setup and hold, FF for hold and TT for
+  power. Setup uncertainty is 27 ps, hold uncertainty 5 ps (10 ps for B0),
+  OCV 5%.
+
+Floorplan
+---------
+
+The figures in this section are the first estimates. Outlines are fixed
+from the first synthesis as set out under Sizes.
+
+Die and channels
+  - Rectangular, twice as wide as tall, about 480 x 240 um.
+  - The four slices stand in a row, each about 110 x 185 um, all R0 with one
+    LEF, 6 um apart. Slice ``s`` holds stripe ``s``.
+  - The compositor is a strip above them, about 458 x 26 um, with lane ``s``
+    directly above slice ``s``.
+  - Channels between partitions and from partitions to the die edge are at
+    most 12 um. Across the die, ``4 * 110 + 3 * 6 = 458`` um leaves 11 um for
+    each of the west and east channels. Up the die, 12 um south, 185 um of
+    slices, 6 um, 26 um of compositor and 11 um north make 240 um.
+  - Rows in the channels beside partitions are too short for the tap
+    command, so a script puts a tap in every short row segment.
+
+Top channels
+  - West: front end, APB registers and the configuration copy. Pixel input
+    pins sit on the lower half of the west edge, APB pins on the upper half.
+  - South: the four stripe buses, running east under the slices, which take
+    them on their south edge. At its west end the channel carries 4 x 46
+    wires (42 data, valid, setting, last and ready per link), against about
+    430 horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) in 12 um.
+  - East: the four output skid buffers. ``m_out*`` pins sit on the east edge.
+  - Between slices: clock, reset and scan to the compositor.
+
+Slice
+  - Two ``fakeram_256x128`` (16.72 x 84.0 um) stack in a column on each
+    side, 168 um of the 185 um height.
+  - The west column is MY and the east column R0. The macro pins are on its
+    west edge in R0, so all pins face the logic in the middle, about 60 um
+    wide.
+  - Stripe pins are on the south edge, result pins on the north edge, the
+    clock pin in the middle of the south edge, so data flows upward.
+
+Compositor
+  - Each lane has its two ``fakeram7_128x64`` (16.72 x 21.6 um) side by side,
+    pins facing the lane's logic.
+  - Result pins on the south edge line up with each slice's result pins.
+  - Each lane's output is carried to the east edge through register slices.
+
+Routing layers
+  - Partitions route on M1 to M6 and bring power up on M6.
+  - The top routes on M1 to M7. M7 is vertical, so the top can cross a
+    partition only north to south.
+  - Every third M7 track is blocked for the ISP frame buses that cross the
+    block.
+  - M8 and M9 carry power.
+  - The stripe and result links need no M7, since they run in the south
+    channel or straight up into the compositor.
+
+Power
+-----
+
+- Partitions: M1 rails, straps on M5 and M6, power pins on M6.
+- Top: M8 and M9 mesh over the die, via stacks to the partitions' M6 pins
+  with M7 landings off the reserved tracks, and rails with M5 and M6 straps
+  in the channels. The top is fed at the ISP's bump positions over the block.
+- Macros count as 4 mW per ``fakeram_256x128`` (64 mW for 16) and 1.5 mW per
+  ``fakeram7_128x64`` (12 mW for 8).
+
+IR split
+  The static drop is limited to 3% per rail. The drops of the levels add
+  along the path from a bump to a cell, so the limit is shared out. A
+  partition is fed over all of its M6 pins and carries only its own current,
+  so it gets 0.5%. The top carries the whole die from the bumps, so it gets
+  2.5%. At the nominal 0.7 V these are 3.5 mV and 17.5 mV.
+
+Timing budgets
+--------------
+
+The period is 888 ps and setup uncertainty 27 ps, which leaves 861 ps per
+register-to-register path. The SRAM clock-to-output is 240 ps with its
+derate (218 ps in the typical view plus 10%).
+
+Top ports
+  Every interface is registered at its ports.
+
+  ==================================  ===========  ==============  ===============
+  ports                               clock        outside         inside
+  ==================================  ===========  ==============  ===============
+  ``s_pix_tdata``, valid, last, user  core_clk     355 ps          506 ps
+  ``s_pix_tready``                    core_clk     445 ps          416 ps
+  ``m_out<s>_tdata``, valid, last     core_clk     445 ps          416 ps
+  ``m_out<s>_tready``                 core_clk     445 ps          416 ps
+  ``apb_p*`` in and out               apb_clk      2.25 ns         2.72 ns
+  ==================================  ===========  ==============  ===============
+
+  The path from ``core_rst_n`` through the synchronizer's asynchronous clear
+  to ``s_pix_tready`` and ``m_out<s>_tvalid`` has no clock. The constraints
+  bound it by a maximum delay of one core period, so that the handshakes
+  stop within the cycle in which the pin falls.
+
+Partition boundaries
+  Each link is registered at both ends. The 861 ps are shared between the
+  driving side, the top's wire and the receiving side. A partition's
+  constraints carry the share outside it as input or output delay.
+
+  ========================================  =====  ======  =======  ============================
+  partition port                            dir    inside  outside  outside covers
+  ========================================  =====  ======  =======  ============================
+  slice ``st_valid``, ``st_data``, ...      in     300 ps  561 ps   top register and up to
+                                                                    400 um of wire
+  slice ``st_ready``                        out    200 ps  661 ps   wire back to the front end
+                                                                    and its stall logic
+  slice ``res_valid``, ``res_data``, ...    out    400 ps  461 ps   61 ps of wire, 400 ps in
+                                                                    the compositor
+  slice ``res_ready``                       in     400 ps  461 ps   400 ps in the compositor,
+                                                                    61 ps of wire
+  compositor ``res<s>_valid``, ...          in     400 ps  461 ps   400 ps in the slice, 61 ps
+                                                                    of wire
+  compositor ``res<s>_ready``               out    400 ps  461 ps   61 ps of wire, 400 ps in
+                                                                    the slice
+  compositor ``out<s>_valid``, ...          out    400 ps  461 ps   wire and the top's skid
+                                                                    buffer
+  compositor ``out<s>_ready``               in     400 ps  461 ps   the top's skid buffer and
+                                                                    wire
+  ``rst_n`` of either partition             in     300 ps  561 ps   synchronizer and wire
+  ========================================  =====  ======  =======  ============================
+
+  The ``st_*`` link from the front end to slice 3 is about 400 um, which
+  costs about 350 ps buffered. The result links run straight up through the
+  6 um channel. The compositor's lane 0 crosses about 400 um to the east edge
+  through its own register slices, so no boundary budget covers that wire.
+
+Inside a slice
+  - Span sum: window register, 4:1 select, bin mask and a three-operand
+    16-bit add in one cycle, about 450 ps at SS.
+  - Macro read: 240 ps clock-to-output, 4:1 slot select and up to 80 um of
+    wire into the prefetch buffer, about 450 ps.
+
+Sizes
+-----
+
+The area figures wait for the first synthesis. Every entry marked open is
+filled from that run and its record, and nothing in this section is
+estimated beyond the plan's cell counts.
+
+=====================  ============  ==============  ============  ==========
+level                  cells, plan   cells, synth    macro area    outline
+=====================  ============  ==============  ============  ==========
+``bkh_slice``          23,000        open            5,618 um2     open
+``bkh_comp``           20,000        open            2,889 um2     open
+``bkh_top`` own        8,000         open            none          open
+=====================  ============  ==============  ============  ==========
+
+Macro areas are from the kit's views: four ``fakeram_256x128`` of 16.72 x
+84.0 um in a slice and eight ``fakeram7_128x64`` of 16.72 x 21.6 um in the
+compositor.
+
+Outline of a partition
+  ``core area = (standard cell area + macro area) / utilization``, with the
+  standard cell area taken after the scan flop swap and with taps, tree and
+  repair buffers, as the first full pass measures its growth from
+  synthesis. Utilization is 48% in a slice and 54% in the compositor, judged
+  on the final routed database. The slice's height is held at 185 um by its
+  two stacked macros, so its width follows from the area.
+
+Die
+  The slice widths, the compositor height and the channel widths set the
+  die, which stays twice as wide as tall. The channels must also hold the
+  top's own cells (open) with their taps.
+
+Scan chains
+  At most 500 flops per chain. The package declares 20 chains per slice, 12
+  in the compositor, 8 in the top's core domain and 2 in its APB domain, 110
+  pin pairs in all. Whether these keep every chain at or below 500 flops is
+  open until the flop counts of the first synthesis.
+
+B0 margin
+  The ECO may touch at most 5% of each level's standard cells. The count of
+  cells the ECO would touch at the B0 figures is open until the levels are
+  placed.
