@@ -19,6 +19,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[timing.port]]
+name = "res*"
+input_ns = [0.0, 0.444]  # half the period each side of the short link from the slices
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "out*"
+input_ns = [0.0, 0.444]  # half the period each side of the link to the top's output buffers
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]  # from the top's reset synchronizer in the west channel, up to 450 um away
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]  # the top's 3 ns scan budget plus the route across its channels
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [files]
 synth = "build/bkh_comp/synth/bkh_comp.v"
 def = "build/bkh_comp/final/bkh_comp.def"

@@ -34,6 +34,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[timing.port]]
+name = "s_pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]  # functional ports keep their budgets at the shift clock
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "m_out*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
 [files]
 synth = "build/bkh_top/synth/bkh_top.v"
 def = "build/bkh_top/final/bkh_top.def"

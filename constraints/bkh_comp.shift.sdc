@@ -1,0 +1,53 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The macro has a typical view only, so it carries twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# TRANSITIONS
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# TEST PORTS
+# Shift mode selects the scan inputs of every flop and holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# reset from the top's synchronizer
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# result links from the slices
+set result_in [get_ports {res*_valid res*_data[*] res*_first res*_last res*_end res*_frame}]
+set_input_delay {*}$core -max 444 $result_in
+set_input_delay {*}$core -min 0 $result_in
+set_output_delay {*}$core -max 444 [get_ports res*_ready]
+set_output_delay {*}$core -min 0 [get_ports res*_ready]
+
+# output links to the top's output buffers
+set pixel_out [get_ports {out*_valid out*_data[*] out*_last}]
+set_output_delay {*}$core -max 444 $pixel_out
+set_output_delay {*}$core -min 0 $pixel_out
+set_input_delay {*}$core -max 444 [get_ports out*_ready]
+set_input_delay {*}$core -min 0 [get_ports out*_ready]
+
+# scan chains
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
