@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+SYNTH_EFFORT ?= high
+EQCHECK_WALL_S ?= 1800
+
+# LIBRARIES
+# Regular and low threshold cells at the slow corner; no SLVT, so its share stays far below 32%.
+SYNTH_VT ?= RVT LVT
+SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+VT_LEF_TAG_RVT := R
+VT_LEF_TAG_LVT := L
+VT_LEF_TAG_SLVT := SL
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_LEF_TAG_$(vt))_1x_220121a.lef)
+
+# LEVELS
+RTL_PACKAGE := rtl/common/bkh_pkg.sv
+RTL_COMMON = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE = $(sort $(wildcard rtl/slice/*.sv))
+RTL_COMP = $(sort $(wildcard rtl/comp/*.sv))
+RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
+
+bkh_slice_FILES = $(RTL_COMMON) $(RTL_SLICE)
+bkh_slice_MACROS := fakeram_256x128
+bkh_slice_BOXES :=
+bkh_slice_CLOCKS := core_clk
+bkh_comp_FILES = $(RTL_COMMON) $(RTL_COMP)
+bkh_comp_MACROS := fakeram7_128x64
+bkh_comp_BOXES :=
+bkh_comp_CLOCKS := core_clk
+bkh_top_FILES = $(RTL_COMMON) $(RTL_SLICE) $(RTL_COMP) $(RTL_TOP)
+bkh_top_MACROS :=
+bkh_top_BOXES := bkh_slice bkh_comp
+bkh_top_CLOCKS := core_clk apb_clk
+
+level_macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+level_macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# A stage reruns when the hash of its inputs and settings changes, whatever the files' dates.
+# $(1) stamp file, $(2) settings text, $(3) input files
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(3) > $(1).files
+	@{ echo '$(2)'; cat $(1).files; } | sha256sum > $(1).new
+	@rm -f $(1).files
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+define synthesis_rule
+build/$(1)/synth/inputs.sha256: FORCE
+	$$(call write_stamp,$$@,$(GATESYN) $(SYNTH_VT) $(SYNTH_EFFORT) $($(1)_BOXES),$$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	rm -rf build/$(1)/synth/stages $$@
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=build/$(1)/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(call level_macro_libs,$(1))" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(call level_macro_lefs,$(1))" \
+	SYNTH_BLACKBOXES="$($(1)_BOXES)" \
+	SYNTH_FILES="$$($(1)_FILES)" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	$(GATESYN) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -40 build/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" build/$(1)/synth/synth.log || true
+endef
+$(foreach level,bkh_slice bkh_comp bkh_top,$(eval $(call synthesis_rule,$(level))))
+
+.PHONY: synth-slice synth-comp synth-top synth
+synth-slice: build/bkh_slice/synth/bkh_slice.v
+synth-comp: build/bkh_comp/synth/bkh_comp.v
+synth-top: build/bkh_top/synth/bkh_top.v
+synth: synth-slice synth-comp synth-top
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the resolved
+# build folder with its inputs one folder below. Scan is held off (scan_en 0) and scan outputs are taken
+# off both designs, since the chains are stitched after placement.
+# $(1) level, $(2) job name, $(3) netlist to prove
+define equivalence_rule
+build/$(1)/$(2)/inputs.sha256: FORCE
+	$$(call write_stamp,$$@,$(EQCHECK) $(GATESYN) $(EQCHECK_WALL_S),$$($(1)_FILES) $(3) tools/eqcheck_job.py tools/tools.mk $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)))
+
+build/$(1)/$(2)/passed: build/$(1)/$(2)/inputs.sha256 $(3)
+	rm -rf build/$(1)/$(2)/in build/$(1)/$(2)/out $$@
+	mkdir -p build/$(1)/$(2)/in build/$(1)/$(2)/out
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)),--lib $(lib)) \
+		$(foreach box,$($(1)_BOXES),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
+		--findings build/$(1)/$(2)/in/ref.findings -o build/$(1)/$(2)/in/ref.v $$($(1)_FILES) \
+		> build/$(1)/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/$(2)/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --top $(1) --netlist $(3) --folder build/$(1)/$(2) \
+		--clocks "$($(1)_CLOCKS)" --libs "$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))" \
+		--stages build/$(1)/synth/stages --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
+	cd $$$$(realpath build/$(1)/$(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$$$?; tail -5 eqcheck.log; test $$$$status -eq 0
+	touch $$@
+endef
+$(eval $(call equivalence_rule,bkh_slice,eq_synth,build/bkh_slice/synth/bkh_slice.v))
+$(eval $(call equivalence_rule,bkh_comp,eq_synth,build/bkh_comp/synth/bkh_comp.v))
+$(eval $(call equivalence_rule,bkh_top,eq_synth,build/bkh_top/synth/bkh_top.v))
+
+.PHONY: eqcheck-slice eqcheck-comp eqcheck-top equiv-slice equiv-comp equiv-top equiv
+eqcheck-slice: build/bkh_slice/eq_synth/passed
+eqcheck-comp: build/bkh_comp/eq_synth/passed
+eqcheck-top: build/bkh_top/eq_synth/passed
+equiv-slice: eqcheck-slice
+equiv-comp: eqcheck-comp
+equiv-top: eqcheck-top
+equiv: equiv-slice equiv-comp equiv-top
