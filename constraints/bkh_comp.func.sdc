@@ -31,25 +31,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # reset from the top's synchronizer
-set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -max 561 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # result links from the slices
 set result_in [get_ports {res*_valid res*_data[*] res*_first res*_last res*_end res*_frame}]
-set_input_delay {*}$core -max 444 $result_in
+set_input_delay {*}$core -max 461 $result_in
 set_input_delay {*}$core -min 0 $result_in
-set_output_delay {*}$core -max 444 [get_ports res*_ready]
+set_output_delay {*}$core -max 461 [get_ports res*_ready]
 set_output_delay {*}$core -min 0 [get_ports res*_ready]
 
 # output links to the top's output buffers
 set pixel_out [get_ports {out*_valid out*_data[*] out*_last}]
-set_output_delay {*}$core -max 444 $pixel_out
+set_output_delay {*}$core -max 461 $pixel_out
 set_output_delay {*}$core -min 0 $pixel_out
-set_input_delay {*}$core -max 444 [get_ports out*_ready]
+set_input_delay {*}$core -max 461 [get_ports out*_ready]
 set_input_delay {*}$core -min 0 [get_ports out*_ready]
 
 # scan outputs
-set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 461 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The tester samples scan_out only in shift mode, so the chain ends are not timed here.
 set_false_path -to [get_ports {scan_out[*]}]

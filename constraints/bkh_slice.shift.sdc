@@ -29,21 +29,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # reset from the top's synchronizer
-set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -max 561 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # stripe link from the front end
 set stripe_in [get_ports {st_valid st_data[*] st_setting st_last}]
-set_input_delay {*}$core -max 500 $stripe_in
+set_input_delay {*}$core -max 561 $stripe_in
 set_input_delay {*}$core -min 0 $stripe_in
-set_output_delay {*}$core -max 500 [get_ports st_ready]
+set_output_delay {*}$core -max 661 [get_ports st_ready]
 set_output_delay {*}$core -min 0 [get_ports st_ready]
 
 # result link to the compositor
 set result_out [get_ports {res_valid res_data[*] res_first res_last res_end res_frame}]
-set_output_delay {*}$core -max 444 $result_out
+set_output_delay {*}$core -max 461 $result_out
 set_output_delay {*}$core -min 0 $result_out
-set_input_delay {*}$core -max 444 [get_ports res_ready]
+set_input_delay {*}$core -max 461 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
 # scan chains

@@ -59,7 +59,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery is bounded.
+# The core synchronizer's asynchronous clear also forces s_pix_tready and m_out*_tvalid low, so paths through clear pins are timed.
+set sta_preset_clear_arcs_enabled 1
+# Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery and the forced handshake outputs are bounded.
 set_max_delay -ignore_clock_latency 888 -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 

@@ -67,7 +67,9 @@ set_output_delay {*}$apb -max 2250 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # RESETS
-# Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery is bounded.
+# The core synchronizer's asynchronous clear also forces s_pix_tready and m_out*_tvalid low, so paths through clear pins are timed.
+set sta_preset_clear_arcs_enabled 1
+# Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery and the forced handshake outputs are bounded.
 set_max_delay -ignore_clock_latency 888 -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 

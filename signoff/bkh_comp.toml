@@ -21,17 +21,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[timing.port]]
 name = "res*"
-input_ns = [0.0, 0.444]  # half the period each side of the short link from the slices
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.461]  # 400 ps in the slice and 61 ps of wire
+output_ns = [0.0, 0.461]
 
 [[timing.port]]
 name = "out*"
-input_ns = [0.0, 0.444]  # half the period each side of the link to the top's output buffers
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.461]  # wire and the top's output buffer
+output_ns = [0.0, 0.461]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.5]  # from the top's reset synchronizer in the west channel, up to 450 um away
+input_ns = [0.0, 0.561]  # the top's reset synchronizer and wire
 
 [[timing.port]]
 name = "scan_*"

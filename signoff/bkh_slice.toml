@@ -19,18 +19,21 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[timing.port]]
+name = "st_ready"
+output_ns = [0.0, 0.661]  # wire back to the front end and its stall logic
+
+[[timing.port]]
 name = "st_*"
-input_ns = [0.0, 0.5]  # the 400 um stripe link from the front end, about 350 ps
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.561]  # top register and up to 400 um of wire
 
 [[timing.port]]
 name = "res_*"
-input_ns = [0.0, 0.444]  # half the period each side of the short link into the compositor
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.461]  # 400 ps in the compositor and 61 ps of wire
+output_ns = [0.0, 0.461]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.5]  # from the top's reset synchronizer in the west channel, up to 450 um away
+input_ns = [0.0, 0.561]  # the top's reset synchronizer and wire
 
 [[timing.port]]
 name = "scan_*"
