@@ -652,7 +652,7 @@ Die
 
 Scan chains
   At most 500 flops per chain. The package declares 20 chains per slice, 12
-  in the compositor, 8 in the top's core domain and 2 in its APB domain, 110
+  in the compositor, 8 in the top's core domain and 2 in its APB domain, 102
   pin pairs in all. Whether these keep every chain at or below 500 flops is
   open until the flop counts of the first synthesis.
 
