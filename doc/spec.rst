@@ -205,9 +205,9 @@ Line buffer and prefetch
 
 A slot holds one stripe row of ``SW + 6`` records, three to a 126-bit word
 with bits [127:126] zero. At ``SW = 256`` a row is 262 records, which is 87
-full words and one record in word 87, so 88 words. The slice has
-``WINDOW_ROWS + 1`` slots: seven hold the rows of the current window and the
-eighth takes the row being written. Slot ``i`` lives in macro ``i/2``, and
+full words and one record in word 87, so 88 words. The slice has eight
+slots, ``WINDOW_ROWS + 1`` at seven rows. Seven hold the rows of the current
+window and the eighth takes the row being written. Slot ``i`` lives in macro ``i/2``, and
 each slot uses its own half of the macro's 256 words, so two slots of 88
 words fit.
 
@@ -241,9 +241,9 @@ Sweep arithmetic
 Port load
   Three macros carry two window rows, which need 176 reads in 262 cycles
   (67% of the port). The fourth carries one window row and the write slot,
-  88 reads and at most 88 writes per row. The write rate is bounded by the
-  input, one pixel per cycle, which gives a stripe row in no fewer than
-  ``SW + 6`` cycles. The free cycles therefore always cover the writes.
+  88 reads per sweep and at most one write in three cycles, because the
+  stripe link carries one record per cycle. The free cycles therefore always
+  cover the writes.
 
 Slot turnover
   A slot is written only after every sweep that needs its old row has
@@ -305,9 +305,9 @@ Hazards
   A result is taken only when its bank is not written in that cycle and its
   column is not among the write-backs in flight. Otherwise it waits.
 
-Because a result's coverage is at most ``4 * 1023 = 4092``, an opaque layer
-lets ``4/4096`` of the layers behind it through. Black over white therefore
-gives 1 rather than 0.
+With the usual reciprocal a result's coverage is at most ``4 * 1023 = 4092``,
+so an opaque layer lets ``4/4096`` of the layers behind it through. Black
+over a white layer of full coverage therefore gives 1 rather than 0.
 
 Throughput
 ----------
@@ -316,8 +316,8 @@ Throughput
   takes ``16 * 262 = 4192`` cycles, exactly the requirement.
 - Input: a row of 1,024 pixels takes 1,024 cycles, a quarter of that.
 - Compositor: one result per cycle per lane. A lane waits only on a bank or
-  column hazard, which needs a stripe narrower than the read-to-write depth
-  or a gap after back-pressure.
+  column hazard, which needs a gap after back-pressure, an odd stripe width
+  or a stripe narrower than the read-to-write depth.
 - Outputs: 256 pixels per row per stream, so a stream is busy for at most
   256 of 4,192 cycles.
 
