@@ -115,9 +115,10 @@ Commit
 A commit carries the whole shadow set into the core as one set. It runs
 from the write to ``CONTROL`` that starts it until the core has acknowledged
 and the four-phase handshake has returned to idle, which takes about nine
-``apb_clk`` cycles. During that time the shadow
-set cannot change. When it ends, the set has been loaded into the pending
-set and the committed flag is set.
+``apb_clk`` cycles. During that time the shadow set cannot change. When it
+ends, the set has been loaded into the pending set and the committed flag is
+set. ``STATUS`` shows the commit running from the first read after the write
+that started it.
 
 The pending set becomes active at the next frame boundary at the input, the
 cycle in which the first pixel of a frame is taken. The thresholds apply to
