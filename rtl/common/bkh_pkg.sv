@@ -6,7 +6,6 @@ package bkh_pkg;
   localparam int WINDOW_COLS = WINDOW_ROWS + 1;
   localparam int OVERLAP = (WINDOW_ROWS - 1) / 2;
   localparam int MAX_HALF_WIDTH = WINDOW_ROWS / 2;
-  localparam int SLOTS = WINDOW_ROWS + 1;
 
   // FRAME LIMITS
   localparam int MAX_WIDTH = 1024;
@@ -19,6 +18,7 @@ package bkh_pkg;
   localparam int THRESHOLDS = BINS - 1;
 
   // LINE BUFFER
+  localparam int SLOTS = 8;
   localparam int RECORDS_PER_WORD = 3;
   localparam int SLOT_WORDS = (MAX_SWEEP + RECORDS_PER_WORD - 1) / RECORDS_PER_WORD;
   localparam int LINE_MACROS = SLOTS / 2;
