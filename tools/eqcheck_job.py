@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--libs", required=True)
+    parser.add_argument("--resets", required=True)
     parser.add_argument("--stages")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
@@ -46,6 +47,10 @@ def main():
         shutil.copytree(Path(args.stages).resolve(), inputs / "stages")
         hints = ["in/stages"]
     clocks = args.clocks.split()
+    resets = args.resets.split()
+    # An x of the RTL (such as a read past an array's end) may take any value in the netlist.
+    findings = (inputs / "ref.findings").read_text().split("\n")
+    unknowns = [line for line in findings if line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case")]
     libs = [str(Path(lib).resolve()) for lib in args.libs.split()]
 
     lines = [
@@ -56,10 +61,12 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         "mode: replace",
-        "golden_x: free",
+        "golden_x: " + ("dont_care" if unknowns else "free"),
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         "constants: {scan_en: 0}",
+        "reset: {" + ", ".join(f"{reset}: 0" for reset in resets) + "}",
+        "reset_cycles: 8",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: 'out/report.json'",

@@ -28,6 +28,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Port budgets count from the registers' mean clock arrival, so ports gain no clock tree depth.
+set_layout_estimate -figures {latency 0}
+
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 

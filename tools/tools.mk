@@ -34,14 +34,17 @@ bkh_slice_FILES = $(RTL_COMMON) $(RTL_SLICE)
 bkh_slice_MACROS := fakeram_256x128
 bkh_slice_BOXES :=
 bkh_slice_CLOCKS := core_clk
+bkh_slice_RESETS := rst_n
 bkh_comp_FILES = $(RTL_COMMON) $(RTL_COMP)
 bkh_comp_MACROS := fakeram7_128x64
 bkh_comp_BOXES :=
 bkh_comp_CLOCKS := core_clk
+bkh_comp_RESETS := rst_n
 bkh_top_FILES = $(RTL_COMMON) $(RTL_SLICE) $(RTL_COMP) $(RTL_TOP)
 bkh_top_MACROS :=
 bkh_top_BOXES := bkh_slice bkh_comp
 bkh_top_CLOCKS := core_clk apb_clk
+bkh_top_RESETS := core_rst_n apb_rst_n
 
 level_macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 level_macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -104,7 +107,7 @@ build/$(1)/$(2)/passed: build/$(1)/$(2)/inputs.sha256 $(3)
 		--findings build/$(1)/$(2)/in/ref.findings -o build/$(1)/$(2)/in/ref.v $$($(1)_FILES) \
 		> build/$(1)/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/$(2)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py --top $(1) --netlist $(3) --folder build/$(1)/$(2) \
-		--clocks "$($(1)_CLOCKS)" --libs "$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))" \
+		--clocks "$($(1)_CLOCKS)" --resets "$($(1)_RESETS)" --libs "$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))" \
 		--stages build/$(1)/synth/stages --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
 	cd $$$$(realpath build/$(1)/$(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$$$?; tail -5 eqcheck.log; test $$$$status -eq 0
@@ -122,3 +125,11 @@ equiv-slice: eqcheck-slice
 equiv-comp: eqcheck-comp
 equiv-top: eqcheck-top
 equiv: equiv-slice equiv-comp equiv-top
+
+# The last netlist of the flow that CI runs: bkh_slice after global placement.
+SLICE_PLACED_NETLIST ?= build/bkh_slice/place/bkh_slice.gp.v
+$(eval $(call equivalence_rule,bkh_slice,eq_placed,$(SLICE_PLACED_NETLIST)))
+
+.PHONY: eqcheck-placed-slice equiv-placed-slice
+eqcheck-placed-slice: build/bkh_slice/eq_placed/passed
+equiv-placed-slice: eqcheck-placed-slice
