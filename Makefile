@@ -3,6 +3,36 @@ SHELL := /bin/bash
 .PHONY: all ci
 all: synth
 
+LEVELS := bkh_slice bkh_comp bkh_top
+SIGNOFF ?= signoff
+
 include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+
+# The flow target and files that CI takes from the layout rules.
+SLICE_PLACE_TARGET ?= place-slice
+SLICE_PLACED_DEF ?= build/bkh_slice/place/bkh_slice.gp.def
+FLOORPLAN_CHECK_TARGET ?= check-floorplan
+
+# SIGN-OFF GROUPS
+.PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
+signoff-bench:
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
+
+# The placed slice is judged on its DEF; the compositor and top on their synthesized netlists.
+early-bkh_slice:
+	$(SIGNOFF) run signoff/bkh_slice.toml --early $(SLICE_PLACED_DEF)
+early-bkh_comp: build/bkh_comp/synth/bkh_comp.v
+	$(SIGNOFF) run signoff/bkh_comp.toml --early $<
+early-bkh_top: build/bkh_top/synth/bkh_top.v
+	$(SIGNOFF) run signoff/bkh_top.toml --early $<
+early: $(addprefix early-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) signoff-bench
+	$(MAKE) $(SLICE_PLACE_TARGET)
+	$(MAKE) equiv-placed-slice
+	$(MAKE) early
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
