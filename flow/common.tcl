@@ -1,0 +1,158 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set level $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+source $flow_dir/settings/libraries.tcl
+
+proc read_libraries {} {
+  global platform_dir lefs liberty_files
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
+}
+
+proc read_netlist {} {
+  global level
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+}
+
+# The messages of read_sdc are kept, so that a constraint that matches nothing
+# can stop the flow.
+proc read_constraints {} {
+  global platform_dir dont_use_cells sdc_messages
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  set sdc_messages [utl::teeStringEnd]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc load_stage {stage} {
+  global out_dir
+  read_libraries
+  read_db $out_dir/$stage.odb
+  read_constraints
+}
+
+# Cells added since the grid was built get their supply pins joined here.
+proc save_stage {stage} {
+  global out_dir
+  global_connect
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+# QUERIES
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc block_insts {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc die_box {} {
+  set box [[block] getDieArea]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc core_box {} {
+  set box [[block] getCoreArea]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc place_macro_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# Pins go on the layer's own tracks, so that the next level's wires meet them squarely.
+proc track_position {layer_name value} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[block] findTrackGrid $layer]
+  if {[$layer getDirection] == "VERTICAL"} {
+    set lines [$grid getGridX]
+  } else {
+    set lines [$grid getGridY]
+  }
+  set origin [ord::dbu_to_microns [lindex $lines 0]]
+  set step [ord::dbu_to_microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc place_pin_row {pins edge start pitch layer} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set position $start
+  foreach pin $pins {
+    set along [track_position $layer $position]
+    switch $edge {
+      bottom { set location [list $along $die_ly] }
+      top    { set location [list $along $die_uy] }
+      left   { set location [list $die_lx $along] }
+      right  { set location [list $die_ux $along] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+proc bus_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}

@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/taps.tcl
+source $::env(FLOW_SLICE_OUTLINE)
+
+read_libraries
+read_netlist
+read_constraints
+
+# OUTLINE
+# The strip spans the four slices below it, and its height follows from the
+# area at the target utilization, with room for rows under the macros.
+set macros [insts_of_master $comp_macro]
+if {[llength $macros] != 8} {
+  error "floorplan: expected eight $comp_macro, found [llength $macros]"
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
+set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
+
+set die_width [expr {4 * $slice_die_width + 3 * $partition_gap}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
+set tap_area [expr {$core_width / $tap_distance * 2 * 0.108 * $row_height * 100}]
+set needed [expr {($cell_area * (1 + $routing_growth) + $tap_area + 8 * [master_area $macro_master]) / $utilization(bkh_comp)}]
+set least_height [expr {$macro_height + $comp_min_rows_below_macros * $row_height}]
+set core_height [snap_up [expr {max($needed / $core_width, $least_height)}] [expr {2 * $row_height}]]
+puts "floorplan: scan cell area [format %.1f $cell_area] um2, core $core_width x $core_height um"
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+lassign [core_box] core_lx core_ly core_ux core_uy
+lassign [die_box] die_lx die_ly die_ux die_uy
+
+# MACROS
+# Lane s stands above slice s. Its even and odd macros stand back to back in
+# the middle of the lane against the north edge, the even one with its pins to
+# the west and the odd one mirrored with its pins to the east, so that the
+# lane's logic lies on both sides and under them.
+set macro_y [expr {$core_ly + floor(($core_uy - $core_ly - $macro_height) / $row_height) * $row_height}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set middle [snap [expr {$lane * ($slice_die_width + $partition_gap) + $slice_die_width / 2}] $site_width]
+  place_macro_at [lindex $macros [expr {2 * $lane}]] [expr {$middle - $macro_width}] $macro_y R0
+  place_macro_at [lindex $macros [expr {2 * $lane + 1}]] $middle $macro_y MY
+}
+
+# PINS
+# Result pins stand exactly above the result pins of each slice. Clock, reset
+# and scan come up the channels between the slices, and the outputs leave at
+# the east edge.
+suppress_message PPL 70
+for {set lane 0} {$lane < 4} {incr lane} {
+  set offset [expr {$lane * ($slice_die_width + $partition_gap)}]
+  foreach {slice_pin x} [array get slice_result_x] {
+    set pin [string map [list res_ res${lane}_] $slice_pin]
+    set location [list [track_position M5 [expr {$offset + $x}]] $die_ly]
+    place_pin -pin_name $pin -layer M5 -location $location -force_to_die_boundary
+  }
+}
+
+set channels {}
+for {set gap 0} {$gap < 3} {incr gap} {
+  lappend channels [expr {($gap + 1) * $slice_die_width + $gap * $partition_gap + 0.432}]
+}
+set scan_inputs [bus_bits scan_in*]
+set per_channel [expr {([llength $scan_inputs] + 2) / 3}]
+for {set gap 0} {$gap < 3} {incr gap} {
+  set pins {}
+  foreach scan_in [lrange $scan_inputs [expr {$gap * $per_channel}] [expr {($gap + 1) * $per_channel - 1}]] {
+    lappend pins $scan_in [string map {scan_in scan_out} $scan_in]
+  }
+  if {$gap == 1} {
+    set pins [concat core_clk rst_n scan_en $pins]
+  }
+  place_pin_row $pins bottom [lindex $channels $gap] 0.432 M5
+}
+
+set_io_pin_constraint -pin_names [get_ports out*] -region right:*
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# TAPS, GRID AND SCAN
+insert_taps $macro_halo
+source $flow_dir/grid_partition.tcl
+swap_scan_flops
+
+save_stage 1_floorplan

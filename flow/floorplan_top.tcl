@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/taps.tcl
+
+read_libraries
+read_netlist
+read_constraints
+
+# OUTLINE
+# Four slices stand in a row with the compositor strip above them. The die is
+# twice as wide as tall; the west and east channels take what the width leaves
+# and the height is shared between the south channel, the gap under the strip
+# and the north channel.
+set slices [insts_of_master bkh_slice]
+set comps [insts_of_master bkh_comp]
+if {[llength $slices] != 4 || [llength $comps] != 1} {
+  error "floorplan: expected four bkh_slice and one bkh_comp"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set comp_master [[lindex $comps 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set comp_width [ord::dbu_to_microns [$comp_master getWidth]]
+set comp_height [ord::dbu_to_microns [$comp_master getHeight]]
+
+set row_width [expr {4 * $slice_width + 3 * $partition_gap}]
+set side_channel [expr {$channel_limit - 1.0}]
+set die_width [snap_up [expr {$row_width + 2 * $side_channel}] $pin_step]
+set side_channel [expr {($die_width - $row_width) / 2}]
+set die_height [snap [expr {$die_width / $top_aspect}] 0.054]
+set vertical [expr {$die_height - $slice_height - $comp_height}]
+set under_strip [expr {min($partition_gap, $vertical / 3)}]
+set north_channel [snap [expr {min($channel_limit, max(2.16, ($vertical - $under_strip) / 3))}] 0.192]
+set south_channel [snap [expr {$vertical - $under_strip - $north_channel}] 0.192]
+if {$south_channel > $channel_limit} {
+  set south_channel [snap [expr {$channel_limit - 0.1}] 0.192]
+  set north_channel [snap [expr {$vertical - $under_strip - $south_channel}] 0.192]
+}
+set under_strip [expr {$vertical - $north_channel - $south_channel}]
+puts "floorplan: die $die_width x $die_height um, channels west and east $side_channel, south $south_channel, under the strip $under_strip, north $north_channel"
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+lassign [die_box] die_lx die_ly die_ux die_uy
+
+# Every third M7 track is taken out of the grid, so the router leaves it free.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [[block] findTrackGrid $m7]
+set m7_x [$m7_grid getGridX]
+set m7_origin [ord::dbu_to_microns [lindex $m7_x 0]]
+set m7_pitch [ord::dbu_to_microns [expr {[lindex $m7_x 1] - [lindex $m7_x 0]}]]
+odb::dbTrackGrid_destroy $m7_grid
+set free_period [expr {$reserved_track_period * $m7_pitch}]
+for {set track 1} {$track < $reserved_track_period} {incr track} {
+  make_tracks M7 -x_offset [expr {$m7_origin + $track * $m7_pitch}] -x_pitch $free_period -y_offset $m7_origin -y_pitch $m7_pitch
+}
+
+# PARTITIONS
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$side_channel + $index * ($slice_width + $partition_gap)}]
+  place_macro_at [lindex $slices $index] $x $south_channel R0
+  [lindex $slices $index] setPlacementStatus FIRM
+}
+place_macro_at [lindex $comps 0] $side_channel [expr {$south_channel + $slice_height + $under_strip}] R0
+
+# PINS
+# Pixel input in the lower half of the west edge and APB in the upper half,
+# each with its clock and reset; outputs on the east edge; scan on the south
+# edge under the partitions whose chains it feeds.
+suppress_message PPL 70
+set half [expr {$die_uy / 2}]
+set_io_pin_constraint -pin_names [concat [get_ports s_pix_*] [get_ports core_clk] [get_ports core_rst_n]] -region left:0-$half
+set_io_pin_constraint -pin_names [concat [get_ports apb_*] [get_ports apb_rst_n]] -region left:$half-$die_uy
+set_io_pin_constraint -pin_names [get_ports m_out*] -region right:*
+set_io_pin_constraint -pin_names [concat [get_ports scan_*]] -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# TAPS, GRID AND SCAN
+insert_taps $partition_halo
+source $flow_dir/grid_top.tcl
+swap_scan_flops
+
+save_stage 1_floorplan

@@ -1,0 +1,51 @@
+# UTILIZATION
+# Cells, taps and macros over the core, judged on the routed database, so the
+# outline allows for the growth from the scan netlist to routing.
+set utilization(bkh_slice) 0.48
+set utilization(bkh_comp) 0.54
+set routing_growth 0.10
+
+# SITE AND GRID STEPS
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set pin_step 0.432  ;# common multiple of the site and the M5 track pitch
+set core_margin 1.08
+
+# SLICE
+# Two line buffer macros stand in a column on each side, flush with the core
+# edges, so no short row piece is left beside them.
+set slice_core_height 185.0
+set slice_macro fakeram_256x128
+set macro_halo 2.16
+set slice_pin_pitch 0.432
+
+# COMPOSITOR
+set comp_macro fakeram7_128x64
+set comp_min_rows_below_macros 10
+
+# TOP
+set partition_gap 6.048
+set channel_limit 12.0
+set partition_halo 0.54
+set top_aspect 2.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set short_row_limit 14.0
+
+# ROUTING LAYERS
+# Partitions route on M1 to M6 and the top on M1 to M7. Every third M7 track
+# of the top is left to the frame buses that cross the block.
+set top_routing_layer(bkh_slice) M6
+set top_routing_layer(bkh_comp) M6
+set top_routing_layer(bkh_top) M7
+set reserved_track_period 3
+
+# BUMPS
+# The top is fed at the bump positions above it, VDD and VSS columns 25 um
+# apart and 50 um between bumps of one net.
+set bump_pitch 50.0
+set bump_first_x 15.0
+set bump_first_y 20.0
