@@ -1,0 +1,56 @@
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_DIR ?= build/bench
+BENCH_RUNS ?= workload random stalls commit resets reset_min edges narrow cases
+BENCH_POPPY_RUNS ?= reset_min narrow edges
+
+BENCH_RTL := rtl/common/bkh_pkg.sv $(filter-out rtl/common/bkh_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv))
+BENCH_TB := tb/bkh_tb_ref.sv tb/bkh_tb.sv
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bkh_tb_tests.svh
+
+.PHONY: bench bench-build bench-poppy
+
+$(BENCH_DIR)/obj/Vbkh_tb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --top-module bkh_tb -Itb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -O2 --build-jobs $(BENCH_THREADS) \
+	  --timescale 1ns/1ps -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_DIR)/obj/Vbkh_tb
+
+# Each run prints its verdict; the target fails when any run does.
+bench: $(BENCH_DIR)/obj/Vbkh_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/Vbkh_tb +verilator+seed+$(BENCH_SEED) +test=$$run +seed=$(BENCH_SEED) +period_ns=0.888 \
+	    > $(BENCH_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  figure=$$(grep -E '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' '); \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  printf '%-10s %-11s %6.1f s  %s\n' $$run "$${verdict:-NO VERDICT}" $$seconds "$$figure"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(BENCH_DIR)/poppy.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' -Itb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
+
+# Four-state runs; the reset run also starts the design from a random state.
+bench-poppy: $(BENCH_DIR)/poppy.f
+	@failed=0; \
+	for run in $(BENCH_POPPY_RUNS); do \
+	  extra=""; \
+	  if [ $$run = reset_min ]; then extra="--two-state=random:$(BENCH_SEED) --two-state-module bkh_top"; fi; \
+	  poppy sim -f $(BENCH_DIR)/poppy.f --top bkh_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+	    --build-threads $(BENCH_THREADS) $$extra +test=$$run +seed=$(BENCH_SEED) +period_ns=0.888 \
+	    > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/poppy_$$run.log | tail -1); \
+	  printf 'poppy %-10s %s\n' $$run "$${verdict:-NO VERDICT} (exit $$status)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
