@@ -57,4 +57,77 @@ module bkh_comp
   output logic                           out3_last
 );
 
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // LANES
+
+  bkh_comp_lane u_lane0 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .res_valid (res0_valid),
+    .res_ready (res0_ready),
+    .res_data  (res0_data),
+    .res_first (res0_first),
+    .res_last  (res0_last),
+    .res_end   (res0_end),
+    .res_frame (res0_frame),
+    .out_valid (out0_valid),
+    .out_ready (out0_ready),
+    .out_data  (out0_data),
+    .out_last  (out0_last)
+  );
+
+  bkh_comp_lane u_lane1 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .res_valid (res1_valid),
+    .res_ready (res1_ready),
+    .res_data  (res1_data),
+    .res_first (res1_first),
+    .res_last  (res1_last),
+    .res_end   (res1_end),
+    .res_frame (res1_frame),
+    .out_valid (out1_valid),
+    .out_ready (out1_ready),
+    .out_data  (out1_data),
+    .out_last  (out1_last)
+  );
+
+  bkh_comp_lane u_lane2 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .res_valid (res2_valid),
+    .res_ready (res2_ready),
+    .res_data  (res2_data),
+    .res_first (res2_first),
+    .res_last  (res2_last),
+    .res_end   (res2_end),
+    .res_frame (res2_frame),
+    .out_valid (out2_valid),
+    .out_ready (out2_ready),
+    .out_data  (out2_data),
+    .out_last  (out2_last)
+  );
+
+  bkh_comp_lane u_lane3 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .res_valid (res3_valid),
+    .res_ready (res3_ready),
+    .res_data  (res3_data),
+    .res_first (res3_first),
+    .res_last  (res3_last),
+    .res_end   (res3_end),
+    .res_frame (res3_frame),
+    .out_valid (out3_valid),
+    .out_ready (out3_ready),
+    .out_data  (out3_data),
+    .out_last  (out3_last)
+  );
+
 endmodule
