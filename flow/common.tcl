@@ -156,3 +156,19 @@ proc bus_bits {pattern} {
   }
   return [lsort -dictionary $names]
 }
+
+# KEEP-OUTS
+# A placement blockage over each macro and its halo keeps cells off its pins
+# from the first global placement on.
+proc macro_keepouts {halo} {
+  set margin [ord::microns_to_dbu $halo]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  foreach inst [block_insts] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create [block] \
+      [expr {max([$box xMin] - $margin, [ord::microns_to_dbu $core_lx])}] \
+      [expr {max([$box yMin] - $margin, [ord::microns_to_dbu $core_ly])}] \
+      [expr {min([$box xMax] + $margin, [ord::microns_to_dbu $core_ux])}] \
+      [expr {min([$box yMax] + $margin, [ord::microns_to_dbu $core_uy])}]
+  }
+}

@@ -83,6 +83,7 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_t
 
 # TAPS, GRID AND SCAN
 insert_taps $macro_halo
+macro_keepouts $macro_halo
 source $flow_dir/grid_partition.tcl
 swap_scan_flops
 

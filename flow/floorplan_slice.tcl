@@ -76,6 +76,7 @@ close $outline
 
 # TAPS, GRID AND SCAN
 insert_taps $macro_halo
+macro_keepouts $macro_halo
 source $flow_dir/grid_partition.tcl
 swap_scan_flops
 

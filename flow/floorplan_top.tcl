@@ -80,6 +80,7 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_t
 
 # TAPS, GRID AND SCAN
 insert_taps $partition_halo
+macro_keepouts $partition_halo
 source $flow_dir/grid_top.tcl
 swap_scan_flops
 

@@ -71,7 +71,7 @@ build/bkh_comp/place/bkh_comp.lef build/bkh_comp/place/bkh_comp_SS.lib &: build/
 	$(call layout_step,bkh_comp,$(COMP_NETLIST),$(COMP_SDC),flow/abstract.tcl)
 
 # TARGETS
-.PHONY: $(foreach l,$(LAYOUT_LEVELS),floorplan-$(l) gpl-$(l) place-$(l) check-floorplan-$(l))
+.PHONY: $(foreach l,$(LAYOUT_LEVELS),floorplan-$(l) gpl-$(l) place-$(l) check-floorplan-$(l)) check-floorplan
 
 floorplan-slice: build/bkh_slice/place/1_floorplan.odb
 floorplan-comp: build/bkh_comp/place/1_floorplan.odb
@@ -83,12 +83,11 @@ place-slice: build/bkh_slice/place/4_detail_place.odb
 place-comp: build/bkh_comp/place/4_detail_place.odb
 place-top: build/bkh_top/place/4_detail_place.odb
 
+check-floorplan: build/bkh_slice/place/2_global_place.def
+	python3 scripts/check_floorplan.py bkh_slice --global-placement --def $<
 check-floorplan-slice: build/bkh_slice/place/4_detail_place.odb
-	python3 scripts/check_floorplan.py bkh_slice
+	python3 scripts/check_floorplan.py bkh_slice --def build/bkh_slice/place/4_detail_place.def
 check-floorplan-comp: build/bkh_comp/place/4_detail_place.odb
-	python3 scripts/check_floorplan.py bkh_comp
+	python3 scripts/check_floorplan.py bkh_comp --def build/bkh_comp/place/4_detail_place.def
 check-floorplan-top: build/bkh_top/place/4_detail_place.odb
-	python3 scripts/check_floorplan.py bkh_top
-
-.SECONDARY:
-.DELETE_ON_ERROR:
+	python3 scripts/check_floorplan.py bkh_top --def build/bkh_top/place/4_detail_place.def
