@@ -27,7 +27,13 @@ module comp_unit_tb;
   string test;
   bit failed = 1'b0;
 
+  int reset_cycles;
+
   always #0.444 clk = ~clk;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
 
   bkh_comp dut (
     .core_clk   (clk),
@@ -184,6 +190,12 @@ module comp_unit_tb;
       wait (rst_n);
       forever begin
         @(negedge clk);
+        if (!rst_n) begin
+          res_valid[lane] = 1'b0;
+          pending = 1'b0;
+          wait (rst_n);
+          continue;
+        end
         if (pending) begin
           res_valid[lane] = 1'b0;
           sent[lane]++;
@@ -209,6 +221,14 @@ module comp_unit_tb;
       forever begin
         @(negedge clk);
         out_ready[lane] = ($urandom_range(0, 99) >= stall_percent);
+        if (!rst_n) begin
+          // The partition retimes its reset through two stages
+          if (reset_cycles > 2 && (out_valid[lane] || res_ready[lane])) begin
+            $display("lane %0d: handshake offered in reset", lane);
+            failed = 1'b1;
+          end
+          continue;
+        end
         if (out_valid[lane] && out_ready[lane]) begin
           if (expected[lane].size() == 0) begin
             $display("lane %0d: pixel %h with none expected", lane, out_data[lane]);
@@ -250,6 +270,12 @@ module comp_unit_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         build_frame(lane, MAX_STRIPE_WIDTH, 3, sweeps_limit);
       end
+    end else if (test == "reset") begin
+      gap_percent = 20;
+      stall_percent = 30;
+      for (int lane = 0; lane < LANES; lane++) begin
+        build_frame(lane, 64 + lane, 3, 6);
+      end
     end else if (test == "narrow") begin
       gap_percent = 20;
       stall_percent = 20;
@@ -278,6 +304,18 @@ module comp_unit_tb;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
     cycles = 0;
+    if (test == "reset") begin
+      repeat ($urandom_range(300, 900)) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        stimulus[lane].delete();
+        expected[lane].delete();
+        build_frame(lane, 2 + lane * 83, 3, 5);
+      end
+      rst_n = 1'b1;
+    end
     while (cycles < 2000000) begin
       @(posedge clk);
       cycles++;
