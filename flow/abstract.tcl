@@ -1,5 +1,16 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The views are timed without the input driver, which the top supplies itself.
+set sdc_text [read [open $::env(FLOW_SDC)]]
+set view_sdc [open $out_dir/view.sdc w]
+foreach line [split $sdc_text "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $view_sdc
+set ::env(FLOW_SDC) $out_dir/view.sdc
+
 load_stage 4_detail_place
 
 # VIEWS FOR THE TOP

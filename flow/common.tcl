@@ -5,6 +5,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
 source $flow_dir/settings/libraries.tcl
+source $flow_dir/settings/floorplan.tcl
 
 proc read_libraries {} {
   global platform_dir lefs liberty_files
@@ -38,6 +39,7 @@ proc load_stage {stage} {
   read_libraries
   read_db $out_dir/$stage.odb
   read_constraints
+  set_routing_layers -signal M2-$::top_routing_layer($::level) -clock M4-$::top_routing_layer($::level)
 }
 
 # Cells added since the grid was built get their supply pins joined here.

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/floorplan.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/taps.tcl
 

@@ -91,3 +91,13 @@ check-floorplan-comp: build/bkh_comp/place/4_detail_place.odb
 	python3 scripts/check_floorplan.py bkh_comp --def build/bkh_comp/place/4_detail_place.def
 check-floorplan-top: build/bkh_top/place/4_detail_place.odb
 	python3 scripts/check_floorplan.py bkh_top --def build/bkh_top/place/4_detail_place.def
+
+# PICTURES
+# Small pictures of each placed level for the run records, drawn by OpenROAD.
+runs/images/%_place.png: build/%/place/4_detail_place.odb flow/image.tcl
+	FLOW_LEVEL=$* FLOW_OUT=build/$*/place FLOW_DEF=build/$*/place/4_detail_place.def FLOW_IMAGE=$@ \
+	  FLOW_IMAGE_WIDTH=$(if $(filter bkh_comp,$*),900,500) FLOW_BLOCK_VIEWS="$(filter %.lef,$(BLOCK_VIEWS_$*))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > build/$*/place/logs/image.log 2>&1
+
+.PHONY: layout-images
+layout-images: $(foreach level,bkh_slice bkh_comp bkh_top,runs/images/$(level)_place.png)

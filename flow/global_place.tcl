@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/place.tcl
-source $flow_dir/settings/floorplan.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
 

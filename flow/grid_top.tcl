@@ -9,11 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 lassign [core_box] core_lx core_ly core_ux core_uy
 
-# M7 straps are one track wide and lie on free tracks, VDD and VSS one
+# M7 straps are one track wide and centred on free tracks, VDD and VSS one
 # reserved track apart.
 set m7_strap 0.032
 set m7_free_track [expr {$m7_origin + $m7_pitch}]
-set m7_start [expr {$m7_free_track + ceil(($core_lx - $m7_free_track) / $free_period) * $free_period - $m7_strap / 2}]
+set m7_start [expr {$m7_free_track + ceil(($core_lx - $m7_free_track) / $free_period) * $free_period}]
 
 set bump_columns [expr {$bump_first_x - $core_lx - 0.8}]
 

@@ -84,6 +84,12 @@ def read_def(path):
     for match in re.finditer(r"^TRACKS ([XY]) (\S+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
         design["tracks"].append((match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4)), match.group(5)))
     design["units"] = units
+    design["m7_straps"] = []
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        for match in re.finditer(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) \S+ \) \( (\d+) \S+ \)", special.group(1)):
+            if match.group(2) == match.group(3):
+                design["m7_straps"].append((int(match.group(2)), int(match.group(1))))
     components = {}
     for statement in def_statements(text, "COMPONENTS"):
         words = statement.split()
@@ -493,6 +499,10 @@ def check_reserved_tracks(report, design, settings):
     report.check(patterns and len(patterns) == period - 1 and not reserved_used,
                  "M7 keeps every %s track free: %d track patterns of step %s" % (
                      ["", "", "second", "third"][period] if period < 4 else period, len(patterns), sorted(steps)))
+    straps = [(x, width) for x, width in design["m7_straps"]]
+    covering = [x for x, width in straps
+                if pitch and min((x - origin) % (period * pitch), period * pitch - (x - origin) % (period * pitch)) < width / 2 + 16 + 32]
+    report.check(straps and not covering, "M7 supply straps stay off the reserved tracks (%d of %d on them)" % (len(covering), len(straps)))
 
 
 def check_routing_settings(report, settings, level):
