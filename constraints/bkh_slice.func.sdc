@@ -48,8 +48,6 @@ set_output_delay {*}$core -min 0 $result_out
 set_input_delay {*}$core -max 461 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
-# scan outputs
+# scan chain ends, held to the result link budget so the top can route them
 set_output_delay {*}$core -max 461 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# The tester samples scan_out only in shift mode, so the chain ends are not timed here.
-set_false_path -to [get_ports {scan_out[*]}]

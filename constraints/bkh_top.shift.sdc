@@ -72,6 +72,8 @@ set sta_preset_clear_arcs_enabled 1
 # Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery and the forced handshake outputs are bounded.
 set_max_delay -ignore_clock_latency 888 -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# The APB master shares apb_rst_n and samples nothing while it is low, so the forced-low pready needs no bound.
+set_false_path -from [get_ports apb_rst_n] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # CLOCK CROSSINGS
 # The commit handshake and status cross through two-flop synchronizers and the shadow set is held stable while they settle, so each crossing is bounded to one core period.

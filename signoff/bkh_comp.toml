@@ -40,6 +40,11 @@ input_ns = [0.0, 4.0]  # the top's 3 ns scan budget plus the route across its ch
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.461]  # chain ends stay near their pins, like the result link
+
+[[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
