@@ -3,6 +3,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+PNR ?= laypnr
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 SYNTH_EFFORT ?= high
