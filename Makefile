@@ -6,9 +6,10 @@ all: synth
 LEVELS := bkh_slice bkh_comp bkh_top
 SIGNOFF ?= signoff
 
+# The layout rules come first, since they name the files that the equivalence rules take.
+-include flow/flow.mk
 include tools/tools.mk
 -include tools/sim.mk
--include flow/flow.mk
 
 # The flow target and files that CI takes from the layout rules.
 SLICE_PLACE_TARGET ?= place-slice
