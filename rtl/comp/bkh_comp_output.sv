@@ -44,6 +44,7 @@ module bkh_comp_output
   logic                  push;
   logic                  load;
   logic [ENTRY_BITS-1:0] load_entry;
+  logic [ENTRY_BITS-1:0] head_entry;
   logic [PIXEL_BITS-1:0] row_tag;
   logic [PIXEL_BITS-1:0] tag;
   logic                  returned [RETURN_SLICES+1];
@@ -77,7 +78,17 @@ module bkh_comp_output
   assign bypass = advance & ~stored & arrive;
   assign push = arrive & ~bypass;
   assign load = pull | bypass;
-  assign load_entry = stored ? buffer[read_index] : arrive_entry;
+  assign load_entry = stored ? head_entry : arrive_entry;
+
+  // Head select by comparison, since the depth is not a power of two
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == INDEX_BITS'(i)) begin
+        head_entry = buffer[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
