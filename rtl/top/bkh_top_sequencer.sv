@@ -50,6 +50,8 @@ module bkh_top_sequencer
   // Column positions run from 0 at image column -3 to WIDTH + 5 at image column WIDTH + 2
   logic [STRIPES-1:1][SIZE_BITS-1:0]   stripe_start;
   logic [STRIPES-1:0][SIZE_BITS-1:0]   stripe_end;
+  logic [SIZE_BITS-1:0]                quarter;
+  logic [SIZE_BITS-1:0]                half;
   logic [SIZE_BITS-1:0]                three_quarters;
   logic [SIZE_BITS-1:0]                pixel_end;
 
@@ -68,26 +70,17 @@ module bkh_top_sequencer
   logic                                row_start;
 
   // GEOMETRY
-  // The sizes only change between frames, and a row starts at least 17 cycles
-  // after a change, so these registers follow the active width without an enable.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      three_quarters <= '0;
-      stripe_end <= '0;
-      pixel_end <= '0;
-    end else begin
-      three_quarters <= SIZE_BITS'(width[SIZE_BITS-1:1]) + SIZE_BITS'(width[SIZE_BITS-1:2]);
-      stripe_end[0] <= SIZE_BITS'(width[SIZE_BITS-1:2]) + SIZE_BITS'(5);
-      stripe_end[1] <= SIZE_BITS'(width[SIZE_BITS-1:1]) + SIZE_BITS'(5);
-      stripe_end[2] <= SIZE_BITS'(width[SIZE_BITS-1:1]) + SIZE_BITS'(width[SIZE_BITS-1:2]) + SIZE_BITS'(5);
-      stripe_end[3] <= width + SIZE_BITS'(5);
-      pixel_end <= width + SIZE_BITS'(3);
-    end
-  end
-
-  assign stripe_start[1] = SIZE_BITS'(width[SIZE_BITS-1:2]);
-  assign stripe_start[2] = SIZE_BITS'(width[SIZE_BITS-1:1]);
+  assign quarter = SIZE_BITS'(width[SIZE_BITS-1:2]);
+  assign half = SIZE_BITS'(width[SIZE_BITS-1:1]);
+  assign three_quarters = half + quarter;
+  assign stripe_start[1] = quarter;
+  assign stripe_start[2] = half;
   assign stripe_start[3] = three_quarters;
+  assign stripe_end[0] = quarter + SIZE_BITS'(5);
+  assign stripe_end[1] = half + SIZE_BITS'(5);
+  assign stripe_end[2] = three_quarters + SIZE_BITS'(5);
+  assign stripe_end[3] = width + SIZE_BITS'(5);
+  assign pixel_end = width + SIZE_BITS'(3);
 
   // NEXT STEP FLAGS
   assign next_column = column + 1'b1;
