@@ -233,11 +233,21 @@ reset, retimed inside through two stages), ``scan_en``, ``scan_in`` and
 ``scan_out``.
 
 On every link between partitions a word is transferred in each cycle in
-which ``valid`` and ``ready`` are both high. Once ``valid`` is high it stays
-high, with the word stable, until the word is transferred. Both signals
-come from registers at the partition pins, and ``ready`` does not depend on
-``valid`` in the same cycle. Every valid and ready is low while ``rst_n`` is
-low.
+which ``valid`` and ``ready`` are both high. ``valid`` does not wait for
+``ready``. Once ``valid`` is high it stays high, with the word and its flags
+stable, until the word is transferred. Both signals come from registers at
+the partition pins, and ``ready`` does not depend on ``valid`` in the same
+cycle. A registered ``ready`` may fall while a word is still on its way, and
+the receiver keeps room for it.
+
+A partition sees ``rst_n`` through its two retiming stages, so its valids
+and readies can stay high for two cycles after ``rst_n`` falls and stay low
+for two cycles after it rises. The top's ``st_valid`` falls at the first
+edge of the core reset, and the top's output buffers are held in reset from
+that edge. A word that the compositor offers in the next two cycles is
+therefore not taken, even though ``out<s>_ready`` can be high. The slices
+and the compositor retime alike, so a result link stops in the same cycle
+on both of its sides.
 
 Slice
   ==============  ====  ====  ===============================================

@@ -452,8 +452,10 @@ Ports in reset
   ``scan_out``                       follows the chains              follows the chains
   =================================  ==============================  ==========================
 
-  Inside, every ``st_*`` and ``res_*`` valid and every ready is low while the
-  core domain is in reset.
+  Inside, the top's ``st_valid`` falls and its output buffers are held in
+  reset from edge 1. The partitions' valids and readies follow two edges
+  later, through their retiming stages, and stay low until two edges after
+  the top's release.
 
 Clocks
 ------
