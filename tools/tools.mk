@@ -10,8 +10,9 @@ SYNTH_EFFORT ?= high
 EQCHECK_WALL_S ?= 1800
 
 # LIBRARIES
-# Regular and low threshold cells at the slow corner; no SLVT, so its share stays far below 32%.
-SYNTH_VT ?= RVT LVT
+# All three thresholds at the slow corner. Leakage weighs against SLVT, which took 2 to 11% of
+# the cells in the first synthesis, against the specification's limit of 32%.
+SYNTH_VT ?= RVT LVT SLVT
 SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
 	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
