@@ -65,6 +65,7 @@ module bkh_top_apb
   logic [SIZE_BITS-1:0]   width_value;
   logic [SIZE_BITS-1:0]   height_value;
   logic [31:0]            read_value;
+  logic [15:0][PIXEL_BITS-1:0] threshold_table;
   logic                   width_clk;
   logic                   height_clk;
   logic [THRESHOLDS-1:0]  threshold_clk;
@@ -132,6 +133,9 @@ module bkh_top_apb
   assign pready = response_ready & rst_n;
 
   // READ DATA
+  // Sixteen entries, so the read by slot stays inside the table
+  assign threshold_table = {PIXEL_BITS'(0), threshold};
+
   always_comb begin
     read_value = '0;
     if (hit_status) begin
@@ -146,7 +150,7 @@ module bkh_top_apb
       read_value[SIZE_BITS-1:0] = height;
     end
     if (hit_threshold) begin
-      read_value[PIXEL_BITS-1:0] = threshold[slot];
+      read_value[PIXEL_BITS-1:0] = threshold_table[slot];
     end
     if (hit_radius) begin
       read_value[RADIUS_BITS-1:0] = radius[slot];

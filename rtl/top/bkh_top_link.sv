@@ -32,6 +32,7 @@ module bkh_top_link
   logic [INDEX_BITS-1:0]            write_index;
   logic [COUNT_BITS-1:0]            count;
   logic [ENTRY_BITS-1:0]            write_entry;
+  logic [ENTRY_BITS-1:0]            read_entry;
   logic                             head_free;
   logic                             stored;
   logic                             from_store;
@@ -44,6 +45,16 @@ module bkh_top_link
   assign from_store = head_free & stored;
   assign to_store = write & ~(head_free & ~stored);
 
+  // Unused index values select the last entry, so no read can pass the end of the store
+  always_comb begin
+    read_entry = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_index >= INDEX_BITS'(i)) begin
+        read_entry = store[i];
+      end
+    end
+  end
+
   // HEAD REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,7 +65,7 @@ module bkh_top_link
     end else if (head_free) begin
       if (stored) begin
         st_valid <= 1'b1;
-        {st_setting, st_last, st_data} <= store[read_index];
+        {st_setting, st_last, st_data} <= read_entry;
       end else begin
         st_valid <= write;
         {st_setting, st_last, st_data} <= write_entry;
