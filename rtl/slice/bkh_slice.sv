@@ -207,7 +207,7 @@ module bkh_slice
   logic [WINDOW_ROWS-1:0][WINDOW_COLS-1:0][VALUE_BITS-1:0] window;
   logic [WINDOW_ROWS-1:0][3:0][SPAN_CODE-1:0]            window_span;
   logic                                                  loaded;
-  logic                                                  window_restart;
+  logic [WINDOW_ROWS-1:0]                                window_restart;
   logic [RECIP_BITS-1:0]                                 window_recip;
   logic                                                  window_produce;
   logic                                                  window_end;

@@ -34,9 +34,13 @@ module bkh_slice_result
   logic [DEPTH-1:0][ENTRY_BITS-1:0] queue;
   logic [INDEX_BITS-1:0]            write_index;
   logic [INDEX_BITS-1:0]            read_index;
+  logic [INDEX_BITS-1:0]            read_following;
   logic [INDEX_BITS:0]              count;
+  logic [INDEX_BITS:0]              count_kept;
   logic [INDEX_BITS:0]              credit;
+  logic [INDEX_BITS:0]              credit_kept;
   logic [ENTRY_BITS-1:0]            head;
+  logic                             open;
   logic                             pop;
 
   always_comb begin
@@ -48,8 +52,13 @@ module bkh_slice_result
     end
   end
 
-  assign pop = (count != '0) & (~res_valid | res_ready);
+  // res_ready arrives late, so it only chooses between next values worked out from registers.
+  assign open = ~res_valid | res_ready;
+  assign pop = (count != '0) & open;
   assign room = credit != '0;
+  assign read_following = (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign count_kept = count + (INDEX_BITS+1)'(result_valid);
+  assign credit_kept = credit - (INDEX_BITS+1)'(take);
 
   // QUEUE
   always_ff @(posedge clk) begin
@@ -64,11 +73,9 @@ module bkh_slice_result
         queue[write_index] <= {result_frame, result_end, result_last, result_first, result};
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
-      if (pop) begin
-        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
-      end
-      count <= count + (INDEX_BITS+1)'(result_valid) - (INDEX_BITS+1)'(pop);
-      credit <= credit - (INDEX_BITS+1)'(take) + (INDEX_BITS+1)'(pop);
+      read_index <= pop ? read_following : read_index;
+      count <= pop ? count_kept - 1'b1 : count_kept;
+      credit <= pop ? credit_kept + 1'b1 : credit_kept;
     end
   end
 
@@ -81,7 +88,7 @@ module bkh_slice_result
       res_last <= 1'b0;
       res_end <= 1'b0;
       res_frame <= 1'b0;
-    end else if (~res_valid | res_ready) begin
+    end else if (open) begin
       res_valid <= count != '0;
       res_data <= head[RESULT_BITS-1:0];
       res_first <= head[RESULT_BITS];

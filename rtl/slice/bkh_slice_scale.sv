@@ -23,22 +23,19 @@ module bkh_slice_scale
   output logic                                result_frame
 );
 
-  // The product is built in two halves of the reciprocal and added in the next cycle.
-  localparam int HALF_BITS = RECIP_BITS / 2;
-  localparam int PART_BITS = SUM_BITS + HALF_BITS;
-  localparam int LOW_BITS = PART_BITS + 1 - HALF_BITS;
-  localparam int TOTAL_BITS = PART_BITS + 1;
-  localparam int SCALED_BITS = TOTAL_BITS - 5;
+  // The product is built from four partial products by nibbles of the reciprocal and added in the next cycle.
+  localparam int NIBBLES = RECIP_BITS / 4;
+  localparam int PART_BITS = SUM_BITS + 4;
+  localparam int PRODUCT_BITS = SUM_BITS + RECIP_BITS;
+  localparam int SCALED_BITS = PRODUCT_BITS - 13;
 
   // PARTIAL PRODUCTS
-  // The rounding constant 4096 rides in the low half, whose bits below 8 meet nothing of the high half.
-  logic [3:0][LOW_BITS-1:0]  low;
-  logic [3:0][PART_BITS-1:0] high;
+  // The rounding constant 4096 is one unit of the top nibble's product.
+  logic [3:0][NIBBLES-1:0][PART_BITS-1:0] part;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low <= '0;
-      high <= '0;
+      part <= '0;
       result_valid <= 1'b0;
       result_end <= 1'b0;
       result_first <= 1'b0;
@@ -46,8 +43,9 @@ module bkh_slice_scale
       result_frame <= 1'b0;
     end else begin
       for (int ch = 0; ch < 4; ch++) begin
-        low[ch] <= LOW_BITS'(((TOTAL_BITS'(disc[ch]) * TOTAL_BITS'(disc_recip[HALF_BITS-1:0])) + TOTAL_BITS'(4096)) >> HALF_BITS);
-        high[ch] <= PART_BITS'(disc[ch]) * PART_BITS'(disc_recip[RECIP_BITS-1:HALF_BITS]);
+        for (int k = 0; k < NIBBLES; k++) begin
+          part[ch][k] <= PART_BITS'(disc[ch]) * PART_BITS'(disc_recip[4*k +: 4]) + PART_BITS'(k == NIBBLES - 1);
+        end
       end
       result_valid <= disc_valid;
       result_end <= disc_end;
@@ -57,12 +55,19 @@ module bkh_slice_scale
     end
   end
 
-  // ROUND AND SATURATE
-  // floor((p + 4096) / 8192) with p / 256 = low + high after the rounding constant
+  // SUM, ROUND AND SATURATE
   for (genvar ch = 0; ch < 4; ch++) begin : g_channel
-    logic [SCALED_BITS-1:0] scaled;
+    logic [PRODUCT_BITS-1:0] product;
+    logic [SCALED_BITS-1:0]  scaled;
 
-    assign scaled = SCALED_BITS'((TOTAL_BITS'(low[ch]) + TOTAL_BITS'(high[ch])) >> 5);
+    always_comb begin
+      product = '0;
+      for (int k = 0; k < NIBBLES; k++) begin
+        product = product + (PRODUCT_BITS'(part[ch][k]) << (4 * k));
+      end
+    end
+
+    assign scaled = product[PRODUCT_BITS-1:13];
     assign result[ch*RESULT_CHANNEL_BITS +: RESULT_CHANNEL_BITS] = (scaled[SCALED_BITS-1:RESULT_CHANNEL_BITS] != '0) ? '1 : scaled[RESULT_CHANNEL_BITS-1:0];
   end
 

@@ -86,7 +86,7 @@ module bkh_slice_sequencer
   assign pending_last_word = WORD_INDEX_BITS'(pending_last_position / POSITION_BITS'(RECORDS_PER_WORD));
 
   // PLANNER STATE
-  // above: rows of the frame above the output row, up to OVERLAP; below: rows of the frame under it.
+  // Rows of the frame above the output row (counted up to OVERLAP) and below it.
   localparam int ABOVE_BITS = $clog2(OVERLAP + 1);
 
   plan_t                  plan_state;

@@ -14,7 +14,7 @@ module bkh_slice_span
   input  logic [WINDOW_ROWS-1:0][WINDOW_COLS-1:0][VALUE_BITS-1:0] window,
   input  logic [WINDOW_ROWS-1:0][3:0][SPAN_CODE-1:0]            window_span,
   input  logic                                                  loaded,
-  input  logic                                                  window_restart,
+  input  logic [WINDOW_ROWS-1:0]                                window_restart,
   input  logic [RECIP_BITS-1:0]                                 window_recip,
   input  logic                                                  window_produce,
   input  logic                                                  window_end,
@@ -67,7 +67,7 @@ module bkh_slice_span
       end
 
       // sum + enter - leave is sum + enter + ~leave + 1
-      assign base = sum & {SPAN_BITS{~window_restart}};
+      assign base = sum & {SPAN_BITS{~window_restart[r]}};
       assign enter_wide = SPAN_BITS'(enter);
       assign leave_inverse = ~SPAN_BITS'(leave);
       assign partial = base ^ enter_wide ^ leave_inverse;

@@ -31,7 +31,7 @@ module bkh_slice_window
   output logic [WINDOW_ROWS-1:0][WINDOW_COLS-1:0][VALUE_BITS-1:0] window,
   output logic [WINDOW_ROWS-1:0][3:0][SPAN_CODE-1:0]            window_span,
   output logic                                                  loaded,
-  output logic                                                  window_restart,
+  output logic [WINDOW_ROWS-1:0]                                window_restart,
   output logic [RECIP_BITS-1:0]                                 window_recip,
   output logic                                                  window_produce,
   output logic                                                  window_end,
@@ -81,15 +81,16 @@ module bkh_slice_window
     localparam int DISTANCE = (r < OVERLAP) ? OVERLAP - r : r - OVERLAP;
     localparam int WIDEST = widest(DISTANCE);
 
-    logic [RECORD_BITS-1:0] record;
-    logic [MATTE_BITS-1:0]  matte;
-    logic [1:0]             extra;
-    logic                   match;
-    logic [VALUE_BITS-1:0]  value;
-    logic                   row_clk;
+    logic [RECORD_BITS-1:0]                 record;
+    logic [MATTE_BITS-1:0]                  matte;
+    logic [1:0]                             extra;
+    logic                                   match;
+    logic [VALUE_BITS-1:0]                  value;
+    logic                                   row_clk;
     logic [WINDOW_COLS-1:0][VALUE_BITS-1:0] columns;
-    logic [WIDEST:0]        decoded;
-    logic [3:0][WIDEST:0]   code;
+    logic [WIDEST:0]                        decoded;
+    logic [3:0][WIDEST:0]                   code;
+    logic                                   restart;
 
     assign record = rotated[SLOT_BITS][r];
     assign matte = record[3*PIXEL_BITS+MATTE_BITS-1:3*PIXEL_BITS];
@@ -119,6 +120,7 @@ module bkh_slice_window
       if (!rst_n) begin
         columns <= '0;
         code <= '0;
+        restart <= 1'b0;
       end else begin
         columns[0] <= value;
         for (int c = 1; c < WINDOW_COLS; c++) begin
@@ -126,10 +128,12 @@ module bkh_slice_window
         end
         // One copy per channel keeps the fan-out into the span sums low.
         code <= {4{decoded}};
+        restart <= start;
       end
     end
 
     assign window[r] = columns;
+    assign window_restart[r] = restart;
     for (genvar ch = 0; ch < 4; ch++) begin : g_channel
       assign window_span[r][ch] = SPAN_CODE'(code[ch]);
     end
@@ -148,7 +152,6 @@ module bkh_slice_window
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      window_restart <= 1'b0;
       window_recip <= '0;
       window_produce <= 1'b0;
       window_end <= 1'b0;
@@ -156,7 +159,6 @@ module bkh_slice_window
       window_last <= 1'b0;
       window_frame <= 1'b0;
     end else begin
-      window_restart <= start;
       window_recip <= recip;
       window_produce <= produce;
       window_end <= sweep_end;

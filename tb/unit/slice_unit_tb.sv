@@ -278,7 +278,7 @@ module slice_unit_tb;
         if (checked >= expected.size()) begin
           $display("ERROR unexpected result %h", res_data);
           errors++;
-        end else if ({res_frame, res_end, res_last, res_first, res_data} != expected[checked]) begin
+        end else if ({res_frame, res_end, res_last, res_first, res_data} !== expected[checked]) begin
           if (errors < 10) begin
             $display("ERROR result %0d: got data %h first %b last %b end %b frame %b, expected data %h first %b last %b end %b frame %b",
                      checked, res_data, res_first, res_last, res_end, res_frame, expected[checked].data,
@@ -336,9 +336,10 @@ module slice_unit_tb;
     end
   endtask
 
+  localparam int SIZES[6] = '{2, 3, 5, 8, 17, 64};
+  localparam int HEIGHTS[8] = '{1, 2, 3, 4, 5, 7, 9, 12};
+
   initial begin
-    int sizes[6] = '{2, 3, 5, 8, 17, 64};
-    int heights[8] = '{1, 2, 3, 4, 5, 7, 9, 12};
     longint gap;
     longint gap_min;
     longint gap_max;
@@ -357,7 +358,7 @@ module slice_unit_tb;
     repeat (700) @(posedge clk);
     restart();
     for (int f = 0; f < frames; f++) begin
-      random_frame(sizes[$urandom_range(0, 5)], heights[$urandom_range(0, 7)], 0);
+      random_frame(SIZES[$urandom_range(0, 5)], HEIGHTS[$urandom_range(0, 7)], 0);
     end
     run("random", 2000000);
 
