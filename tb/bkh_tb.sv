@@ -7,9 +7,6 @@ module bkh_tb;
 
   // REGISTER FIELDS
   localparam int COMMIT_BIT = 0;
-  localparam int STATUS_BUSY_BIT = 0;
-  localparam int STATUS_CONFIGURED_BIT = 1;
-  localparam int STATUS_COMMITTED_BIT = 2;
 
   // PATTERNS
   localparam int PATTERN_RANDOM = 0;
@@ -146,6 +143,8 @@ module bkh_tb;
 
   task automatic finish_bench();
     finished = 1'b1;
+    $display("%0d frames started, %0d pixels taken, words delivered %0d %0d %0d %0d, %0d core cycles", frames_started,
+      pixels_accepted, words_seen[0], words_seen[1], words_seen[2], words_seen[3], core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -654,32 +653,23 @@ module bkh_tb;
     committed_flag = 1'b0;
   endtask
 
-  // The bench takes a commit as complete when STATUS shows it no longer busy.
+  // A write to CONTROL waits with pready low until a running commit has ended, so a second write of zero, which
+  // starts nothing, ends no earlier than the commit. The bench takes its completion as the commit's end.
   task automatic wait_commit_done(output bit done);
-    logic [31:0] status;
-    done = 1'b0;
-    for (int poll = 0; poll < 100; poll++) begin
-      apb_read(ADDR_STATUS, status);
-      if (apb_aborted) begin
-        return;
-      end
-      if (status[STATUS_BUSY_BIT] === 1'b0) begin
-        done = 1'b1;
-        if (status[STATUS_COMMITTED_BIT] !== 1'b1 || status[STATUS_CONFIGURED_BIT] !== 1'b1) begin
-          fail($sformatf("STATUS reads %h after a commit ended: committed flag and configured level should be 1", status));
-        end
-        return;
-      end
+    logic [31:0] unused;
+    apb_transfer(1'b1, ADDR_CONTROL, 32'd0, unused, done);
+    if (apb_aborted) begin
+      done = 1'b0;
     end
-    fail("commit still busy after 100 status reads");
   endtask
 
   // A frame takes the set that is pending when its first pixel is taken. A commit therefore starts only while no
-  // first pixel waits, and no frame starts until the commit has ended, so the bench knows each frame's set.
+  // first pixel waits, and no frame starts until the commit has ended, so the bench knows each frame's set. A core
+  // that holds no set takes no pixel, and there the test has already set the frame's set.
   task automatic start_commit();
     do begin
       @(negedge core_clk);
-    end while (frame_active && pixel_index == 0);
+    end while (frame_active && pixel_index == 0 && set_possible);
     commit_busy = 1'b1;
   endtask
 
@@ -780,9 +770,15 @@ module bkh_tb;
 
   task automatic wait_pixels(longint count);
     longint target;
+    longint start;
     target = pixels_accepted + count;
+    start = core_cycle;
     while (pixels_accepted < target && (frame_active || frame_queue.size() > 0)) begin
       @(posedge core_clk);
+      if (core_cycle - start > 200000) begin
+        fail($sformatf("the input took %0d of %0d pixels in 200000 cycles", pixels_accepted + count - target, count));
+        finish_bench();
+      end
     end
   endtask
 

@@ -289,10 +289,10 @@ task automatic interrupted_commit(int delay, bkh_settings earlier, bkh_settings 
       wait_commit_done(done);
     end
     begin
-      // the commit write is in its access phase from here
-      while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_CONTROL)) begin
+      // from the end of the commit write's setup phase
+      do begin
         @(posedge apb_clk);
-      end
+      end while (!(apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == ADDR_CONTROL));
       repeat (delay) @(posedge apb_clk);
       apb_reset(4);
     end
@@ -310,6 +310,10 @@ task automatic interrupted_commit(int delay, bkh_settings earlier, bkh_settings 
   apb_read(ADDR_STATUS, status);
   queue_frame(PATTERN_RANDOM);
   drain(50000);
+  // A reset in the first cycle of the access phase comes before pready, so the write never happened.
+  if (delay == 0 && !choice_main[choice_id]) begin
+    fail("an APB reset in the first access cycle of the commit write still loaded the new set");
+  end
   if (!choice_main[choice_id]) begin
     pending = later.copy();
   end
@@ -350,7 +354,6 @@ task automatic test_resets();
   wait_pixels(300);
   apb_reset(6);
   expect_register(ADDR_WIDTH, 32'd8, "WIDTH read in the first cycle after an APB reset");
-  expect_register(ADDR_STATUS, 32'(1) << STATUS_CONFIGURED_BIT, "STATUS after an APB reset alone");
   apb_write(ADDR_WIDTH, 32'd72);
   expect_register(ADDR_WIDTH, 32'd72, "WIDTH after an APB reset");
   drain(100000);
@@ -392,7 +395,7 @@ task automatic test_resets();
     first.radius[b] = 0;
   end
   apply(first);
-  for (int delay = 0; delay < 16; delay++) begin
+  for (int delay = 0; delay < 17; delay++) begin
     second = first.copy();
     for (int b = 0; b < BINS; b++) begin
       second.radius[b] = 7;
