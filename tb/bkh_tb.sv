@@ -64,8 +64,8 @@ module bkh_tb;
   end
 
   // DUT
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
   logic [47:0] s_pix_tdata = '0;
   logic s_pix_tvalid = 1'b0;
   logic s_pix_tlast = 1'b0;
@@ -141,19 +141,6 @@ module bkh_tb;
     end
   endfunction
 
-  task automatic finish_bench();
-    finished = 1'b1;
-    $display("%0d frames started, %0d pixels taken, words delivered %0d %0d %0d %0d, %0d core cycles", frames_started,
-      pixels_accepted, words_seen[0], words_seen[1], words_seen[2], words_seen[3], core_cycle);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endtask
-
   // MODEL OF THE SETTINGS
   bkh_settings shadow;           // what the bench wrote to the registers
   bkh_settings pending;          // the set the next frame will use
@@ -201,6 +188,19 @@ module bkh_tb;
   longint words_seen [STRIPES] = '{default: 0};
   longint row_end_cycle [STRIPES][$];
   longint last_output_cycle = 0;
+
+  task automatic finish_bench();
+    finished = 1'b1;
+    $display("%0d frames started, %0d pixels taken, words delivered %0d %0d %0d %0d, %0d core cycles", frames_started,
+      pixels_accepted, words_seen[0], words_seen[1], words_seen[2], words_seen[3], core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
 
   function automatic int random_below(int limit);
     return limit <= 1 ? 0 : int'($urandom % limit);
@@ -803,8 +803,9 @@ module bkh_tb;
   end
 
   // STARTUP
-  // Both resets start asserted with the clocks running, then the core waits for its first set.
+  // Both resets fall before the first clock edge, from whatever state the design starts in.
   task automatic power_up(int core_cycles, int apb_cycles);
+    #0.3;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     fork
