@@ -10,7 +10,7 @@ proc check_constraints {} {
     }
   }
   utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks -loops
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set report [utl::teeStringEnd]
   foreach line [split $report "\n"] {
     if {[regexp {^Warning: There (is|are) ([0-9]+)} $line -> verb count]} {

@@ -24,20 +24,19 @@ set comp_width [ord::dbu_to_microns [$comp_master getWidth]]
 set comp_height [ord::dbu_to_microns [$comp_master getHeight]]
 
 set row_width [expr {4 * $slice_width + 3 * $partition_gap}]
-set side_channel [expr {$channel_limit - 1.0}]
-set die_width [snap_up [expr {$row_width + 2 * $side_channel}] $pin_step]
-set side_channel [expr {($die_width - $row_width) / 2}]
-set die_height [snap [expr {$die_width / $top_aspect}] 0.054]
+set side_channel [expr {floor(($channel_limit - 0.5) / $pin_step) * $pin_step}]
+set die_width [expr {$row_width + 2 * $side_channel}]
+set die_height [expr {$die_width / $top_aspect}]
+
+# Partition origins stay on the common step of the sites and the pin tracks,
+# so the partitions' pins meet the top's tracks.
+set channel_fill [expr {floor($channel_limit / 0.192) * 0.192 - 0.096}]
 set vertical [expr {$die_height - $slice_height - $comp_height}]
-set under_strip [expr {min($partition_gap, $vertical / 3)}]
-set north_channel [snap [expr {min($channel_limit, max(2.16, ($vertical - $under_strip) / 3))}] 0.192]
-set south_channel [snap [expr {$vertical - $under_strip - $north_channel}] 0.192]
-if {$south_channel > $channel_limit} {
-  set south_channel [snap [expr {$channel_limit - 0.1}] 0.192]
-  set north_channel [snap [expr {$vertical - $under_strip - $south_channel}] 0.192]
-}
-set under_strip [expr {$vertical - $north_channel - $south_channel}]
-puts "floorplan: die $die_width x $die_height um, channels west and east $side_channel, south $south_channel, under the strip $under_strip, north $north_channel"
+set south_channel [snap [expr {min($channel_fill, ($vertical - $partition_gap) / 2)}] 0.192]
+set comp_y [snap_up [expr {$south_channel + $slice_height + max($partition_gap, $vertical - $south_channel - $channel_fill)}] 0.192]
+set under_strip [expr {$comp_y - $south_channel - $slice_height}]
+set north_channel [expr {$die_height - $comp_y - $comp_height}]
+puts [format "floorplan: die %.3f x %.3f um, channels west and east %.3f, south %.3f, under the strip %.3f, north %.3f" $die_width $die_height $side_channel $south_channel $under_strip $north_channel]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -63,15 +62,21 @@ for {set index 0} {$index < 4} {incr index} {
   place_macro_at [lindex $slices $index] $x $south_channel R0
   [lindex $slices $index] setPlacementStatus FIRM
 }
-place_macro_at [lindex $comps 0] $side_channel [expr {$south_channel + $slice_height + $under_strip}] R0
+place_macro_at [lindex $comps 0] $side_channel $comp_y R0
 
 # PINS
 # Pixel input in the lower half of the west edge and APB in the upper half,
-# each with its clock and reset; outputs on the east edge; scan on the south
-# edge under the partitions whose chains it feeds.
+# each with its clock; outputs on the east edge; scan on the south edge under
+# the partitions whose chains it feeds.
 suppress_message PPL 70
 set half [expr {$die_uy / 2}]
-set_io_pin_constraint -pin_names [concat [get_ports s_pix_*] [get_ports core_clk] [get_ports core_rst_n]] -region left:0-$half
+
+# core_rst_n forces s_pix_tready on the west edge and every m_out*_tvalid on
+# the east edge low within one period, so it enters in the middle of the south
+# edge, halfway to both.
+place_pin_row core_rst_n bottom [expr {($die_lx + $die_ux) / 2}] $pin_step M5
+
+set_io_pin_constraint -pin_names [concat [get_ports s_pix_*] [get_ports core_clk]] -region left:0-$half
 set_io_pin_constraint -pin_names [concat [get_ports apb_*] [get_ports apb_rst_n]] -region left:$half-$die_uy
 set_io_pin_constraint -pin_names [get_ports m_out*] -region right:*
 set_io_pin_constraint -pin_names [concat [get_ports scan_*]] -region bottom:*

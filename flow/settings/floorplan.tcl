@@ -1,9 +1,11 @@
 # UTILIZATION
 # Cells, taps and macros over the core, judged on the routed database, so the
-# outline allows for the growth from the scan netlist to routing.
+# outline allows for the growth from the scan netlist to routing. Placement
+# alone added 9% to the slice's scan cells, and the tree and hold repair come
+# on top.
 set utilization(bkh_slice) 0.48
 set utilization(bkh_comp) 0.54
-set routing_growth 0.10
+set routing_growth 0.15
 
 # SITE AND GRID STEPS
 set site asap7sc7p5t
@@ -14,8 +16,10 @@ set core_margin 1.08
 
 # SLICE
 # Two line buffer macros stand in a column on each side, flush with the core
-# edges, so no short row piece is left beside them.
-set slice_core_height 185.0
+# edges, so no short row piece is left beside them. The height is chosen so
+# that the row of slices under the compositor strip gives a die twice as wide
+# as tall with channels of 12 um at most.
+set slice_core_height 192.78
 set slice_macro fakeram_256x128
 set macro_halo 2.16
 set slice_pin_pitch 0.432
