@@ -13,6 +13,10 @@ sdc = ["constraints/bkh_comp.shift.sdc"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+# The top's testbench, which tests the compositor where it stands, also holds the slices' memories.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

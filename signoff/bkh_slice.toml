@@ -12,6 +12,11 @@ sdc = ["constraints/bkh_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's testbench, which tests the slice where it stands, also holds the compositor's memories.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
