@@ -35,6 +35,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=9",
       "+test=stalls +seed=2",
       "+test=commit +seed=3",
       "+test=resets +seed=4",

@@ -36,7 +36,7 @@ task automatic test_random();
   source_gap_percent = 20;
   all_ready(READY_RANDOM);
   ready_percent = 75;
-  for (int frame = 0; frame < 14; frame++) begin
+  for (int frame = 0; frame < 20; frame++) begin
     int width;
     int pattern;
     case (frame)
@@ -386,6 +386,21 @@ task automatic test_resets();
   repeat (4000) @(posedge core_clk);
   core_reset(15);
   ready_mode[1] = READY_ALWAYS;
+  queue_frame(PATTERN_RANDOM);
+  drain(100000);
+
+  // reads during a long core reset, and a commit that waits for the core to leave it
+  second = random_settings(40, 4);
+  write_settings(second);
+  fork
+    core_reset(300);
+    begin
+      repeat (20) @(posedge core_clk);
+      expect_register(ADDR_WIDTH, 32'd40, "WIDTH read during a core reset");
+      expect_register(ADDR_RADIUS + 12'd28, 32'(second.radius[7]), "RADIUS[7] read during a core reset");
+      commit();
+    end
+  join
   queue_frame(PATTERN_RANDOM);
   drain(100000);
 
