@@ -96,7 +96,7 @@ check-floorplan-top: build/bkh_top/place/4_detail_place.odb
 # Small pictures of each placed level for the run records, drawn by OpenROAD.
 runs/images/%_place.png: build/%/place/4_detail_place.odb flow/image.tcl
 	FLOW_LEVEL=$* FLOW_OUT=build/$*/place FLOW_DEF=build/$*/place/4_detail_place.def FLOW_IMAGE=$@ \
-	  FLOW_IMAGE_WIDTH=$(if $(filter bkh_comp,$*),900,500) FLOW_BLOCK_VIEWS="$(filter %.lef,$(BLOCK_VIEWS_$*))" \
+	  FLOW_IMAGE_WIDTH=$(if $(filter bkh_comp,$*),1100,500) FLOW_BLOCK_VIEWS="$(filter %.lef,$(BLOCK_VIEWS_$*))" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > build/$*/place/logs/image.log 2>&1
 
 .PHONY: layout-images

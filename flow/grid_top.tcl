@@ -15,7 +15,7 @@ set m7_strap 0.032
 set m7_free_track [expr {$m7_origin + $m7_pitch}]
 set m7_start [expr {$m7_free_track + ceil(($core_lx - $m7_free_track) / $free_period) * $free_period}]
 
-set bump_columns [expr {$bump_first_x - $core_lx - 0.8}]
+set bump_columns [expr {$bump_first_x - $core_lx}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -85,11 +85,17 @@ def read_def(path):
         design["tracks"].append((match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4)), match.group(5)))
     design["units"] = units
     design["m7_straps"] = []
-    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
-    if special:
-        for match in re.finditer(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) \S+ \) \( (\d+) \S+ \)", special.group(1)):
-            if match.group(2) == match.group(3):
-                design["m7_straps"].append((int(match.group(2)), int(match.group(1))))
+    design["m9_straps"] = []
+    for statement in def_statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        for match in re.finditer(r"(M7|M9) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", statement):
+            layer, width, x1, y1, x2, y2 = match.group(1), *(int(value) for value in match.groups()[1:])
+            if x1 != x2:
+                continue
+            if layer == "M7":
+                design["m7_straps"].append((x1, width))
+            else:
+                design["m9_straps"].append((net, x1 / units, width / units, min(y1, y2) / units, max(y1, y2) / units))
     components = {}
     for statement in def_statements(text, "COMPONENTS"):
         words = statement.split()
@@ -505,6 +511,20 @@ def check_reserved_tracks(report, design, settings):
     report.check(straps and not covering, "M7 supply straps stay off the reserved tracks (%d of %d on them)" % (len(covering), len(straps)))
 
 
+def check_bumps(report, design, level):
+    path = os.path.join(ROOT, "build", level, "place", "bumps.csv")
+    bumps = []
+    if os.path.exists(path):
+        with open(path) as text:
+            for line in text.read().splitlines()[1:]:
+                net, layer, x, y = line.split(",")
+                bumps.append((net, float(x), float(y)))
+    missed = [bump for bump in bumps
+              if not any(net == bump[0] and abs(x - bump[1]) <= width / 2 and low <= bump[2] <= high
+                         for net, x, width, low, high in design["m9_straps"])]
+    report.check(bumps and not missed, "every bump lands on an M9 strap of its net (%d of %d miss)" % (len(missed), len(bumps)))
+
+
 def check_routing_settings(report, settings, level):
     expected = {"bkh_slice": "M6", "bkh_comp": "M6", "bkh_top": "M7"}[level]
     layer = settings.get("top_routing_layer(%s)" % level)
@@ -553,6 +573,7 @@ def main():
         check_comp(report, design, lefs, settings)
     else:
         check_top(report, design, lefs, settings)
+        check_bumps(report, design, level)
     check_chains(report, design, lefs, level, settings)
     print("floorplan check %s: %d passed, %d failed" % (level, report.passed, report.failed))
     return 0 if report.failed == 0 else 1
