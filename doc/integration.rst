@@ -90,8 +90,7 @@ Programming
 1. Write ``WIDTH``, ``HEIGHT``, the 15 thresholds, 16 radii and 16
    reciprocals. For a disc of ``N`` pixels (specification, section Slice)
    the usual reciprocal is ``round(32768 / N)``.
-2. Write ``CONTROL`` to commit, and read ``STATUS`` until the commit has
-   ended.
+2. Write 1 to ``CONTROL.COMMIT``, and read ``STATUS`` until ``BUSY`` is 0.
 3. Send frames of exactly ``WIDTH x HEIGHT`` pixels. ``s_pix_tready`` stays low
    until the first commit has reached the core.
 4. A new commit may be made at any time. It applies from the next frame

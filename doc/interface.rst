@@ -84,10 +84,14 @@ the write and reads zero.
 =================  ===============  ==========  ======  =============================================
 register           address          bits        reset   meaning
 =================  ===============  ==========  ======  =============================================
-``CONTROL``        0x000            to be       0       to be filled: commit bit and its write rule
-                                    filled
-``STATUS``         0x004            to be       0       to be filled: configured level, commit
-                                    filled              running, committed flag
+``CONTROL``        0x000            [0]         0       ``COMMIT``: writing 1 starts a commit of the
+                                                        shadow set, writing 0 does nothing, reads 0
+``STATUS``         0x004            [0]         0       ``CONFIGURED``: the core holds an active or
+                                                        pending set, seen through a synchronizer
+``STATUS``         0x004            [1]         0       ``BUSY``: a commit is running, from its
+                                                        request until its acknowledge is seen low
+``STATUS``         0x004            [2]         0       ``COMMITTED``: the shadow set equals the last
+                                                        completed commit
 ``WIDTH``          0x008            [10:0]      8       frame width, rounded down to a multiple
                                                         of 4 and clamped to 8 to 1,024 on write
 ``HEIGHT``         0x00C            [10:0]      1       frame height, clamped to 1 to 1,024 on write
@@ -99,7 +103,10 @@ register           address          bits        reset   meaning
 
 - Registers from ``WIDTH`` on form the shadow set. A read returns the shadow
   value, not the set in use.
-- Writing the shadow set clears the committed flag.
+- ``STATUS`` is read only. A write to it completes without error and is
+  ignored.
+- Writing the shadow set clears ``STATUS.COMMITTED``. A completed commit
+  sets it, and an APB reset clears it.
 - ``apb_pready`` rises in the second cycle of the access phase, so a transfer
   takes at least three ``apb_clk`` cycles. A write to the shadow set or to
   ``CONTROL`` while a commit is running waits with ``apb_pready`` low until
@@ -134,16 +141,18 @@ Where requests meet
 -------------------
 
 Each entry gives the outcome, or states that the order is free and what
-each order gives. Times are observed at the ports: ``t_write`` is the APB
-transfer that writes ``CONTROL`` to start a commit, and ``t_end`` is the
-first read of ``STATUS`` after it that shows no commit running.
+each order gives. Times are observed at the ports. ``t_write`` is the
+``apb_clk`` cycle in which ``apb_pready`` rises for the write of
+``CONTROL.COMMIT``, and the commit starts there. ``t_end`` is the first read
+of ``STATUS`` after it that shows ``BUSY`` low.
 
 Commit during a frame
-  The frame that is coming in keeps its set. A frame whose first pixel is
-  taken before ``t_write`` uses an earlier set. A frame whose first pixel is
-  taken after ``t_end`` uses the new set or a later one. For a frame whose
-  first pixel is taken between the two, the order is free: it uses either
-  the new set or the one before.
+  The frame that is coming in keeps its set. A frame of which more than two
+  pixels were taken before ``t_write`` uses an earlier set, because the
+  input buffer holds two pixels and the later ones pass only after the frame
+  has started. A frame whose first pixel is offered on ``s_pix_*`` only after
+  ``t_end`` uses the new set or a later one. For any other frame the order is
+  free: it uses either the new set or the one before.
 
 Two commits in a row
   The second write to ``CONTROL`` waits until the first commit has ended,
@@ -171,12 +180,15 @@ APB access during a core reset
   lasts. Reads never wait.
 
 APB reset during a commit
-  The request, the shadow set and the committed flag are cleared at once.
+  The request and ``STATUS.COMMITTED`` are cleared and the shadow set returns
+  to its reset values at once.
   If the core had loaded the pending set before it saw the request fall,
   the new set applies at the next frame boundary. Otherwise the copy is
   discarded and the pending and active sets are unchanged. Which of the two
-  happens is free when the reset falls between ``t_write`` and ``t_end``. The
-  pending set never holds part of a set. After the reset the committed flag
+  happens is free when the reset falls between ``t_write`` and ``t_end``,
+  including the cycle ``t_write`` itself, before the write transfer has
+  completed. A reset that falls before ``t_write`` leaves the sets unchanged.
+  The pending set never holds part of a set. After the reset the committed flag
   is clear, so no automatic commit follows a later core reset until software
   commits again.
 
@@ -189,7 +201,8 @@ Core reset just after an acknowledge
   Either way the first frame after the reset uses the committed set.
 
 Core reset and APB reset together
-  All sets, the shadow set and the committed flag are cleared.
+  The core's sets and ``STATUS.COMMITTED`` are cleared and the shadow set
+  returns to its reset values.
   ``s_pix_tready`` stays low until software writes a set and commits it. The
   order of release is free.
 

@@ -40,12 +40,18 @@ settings. ``WIDTH`` is a multiple of 4 from 8 to 1,024 and ``HEIGHT`` runs
 from 1 to 1,024. The front end counts pixels against these sizes to find row
 and frame ends. ``s_pix_tlast`` and ``s_pix_tuser`` are accepted with each
 pixel but do not segment the stream, so a source must send exactly
-``WIDTH x HEIGHT`` pixels per frame. A frame boundary at the input is the
-cycle in which the front end takes the first pixel of a frame.
+``WIDTH x HEIGHT`` pixels per frame.
 
-The stripe width is ``SW = WIDTH/4``. Output stream ``s`` carries image
-columns ``s*SW`` to ``s*SW + SW - 1`` of every row, ``SW`` pixels per row, with
-``tlast`` on the last one.
+The front end is between frames from reset and from the cycle in which it
+has issued the last record of a frame. While it is between frames a pending
+set becomes active at once. The next frame starts, and its settings words
+are sent, when its first pixel waits behind the input buffer and no set is
+pending. This start is the frame boundary at the input.
+
+The stripe width is ``SW = WIDTH/4``. The overlap is
+``O = (WINDOW_ROWS-1)/2``, which is 3 at the planned seven window rows.
+Output stream ``s`` carries image columns ``s*SW`` to ``s*SW + SW - 1`` of
+every row, ``SW`` pixels per row, with ``tlast`` on the last one.
 
 Data formats
 ------------
@@ -110,13 +116,16 @@ Premultiply
   ``255 * (2k + 1)`` is odd.
 
 Stripe split
-  Stripe ``s`` receives image columns ``s*SW - 3`` to ``s*SW + SW + 2`` of
-  every row, which is ``SW + 6`` records, in column order. Columns outside the
-  image are sent as padding records, three at the start of each row of stripe
-  0 and three at the end of each row of stripe 3. ``st_last`` marks the last
-  record of each stripe row. A pixel in the overlap of two stripes goes to
-  both. The input stalls while any stripe link that takes the current pixel
-  has no room.
+  Stripe ``s`` receives image columns ``s*SW - O`` to ``s*SW + SW + O - 1``
+  of every row, which is ``SW + 2O`` records, in column order. Columns outside
+  the image are sent as padding records. With ``SW >= O`` these are ``O`` at
+  the start of each row of stripe 0 and ``O`` at the end of each row of
+  stripe 3. Narrower stripes give stripes 1 and 2 padding too (at
+  ``WIDTH = 8``, column -1 in stripe 1 and column 8 in stripe 2).
+  ``st_last`` marks the last record of each stripe row. A pixel goes to every
+  stripe whose range holds its column, which is two stripes at most when
+  ``SW >= 2O`` and up to four at ``SW = 2``. The input stalls while any stripe
+  link that takes the current pixel has no room.
 
 In-band settings
   At every frame boundary the front end sends the 17 settings words of the
@@ -138,7 +147,7 @@ Masked record
 
 Disc
   Radii are set in half pixels, ``RADIUS`` from 0 to 7 for 0 to 3.5 pixels.
-  Row offset ``dy`` of the window (-3 to +3) is in the disc when
+  Row offset ``dy`` of the window (``-O`` to ``+O``) is in the disc when
   ``4 dy^2 <= RADIUS^2``, and then has the half-width ``h``, the largest
   integer with ``4 h^2 + 4 dy^2 <= RADIUS^2``. The table below gives ``h`` for
   ``|dy|`` and the pixel count ``N`` of the disc (a dash is a row outside the
@@ -165,11 +174,12 @@ Disc
 Span and disc sums
   For output row ``y``, output column ``x`` (0 to ``SW - 1`` within the
   stripe) and bin ``b``, the span sum of row offset ``dy`` is the sum of the
-  masked records of image row ``y + dy`` at stripe positions ``x + 3 - h`` to
-  ``x + 3 + h``, per channel. Stripe position ``j`` is image column
-  ``s*SW - 3 + j``. The disc sum ``D`` is the sum of the span sums of all rows
+  masked records of image row ``y + dy`` at stripe positions ``x + O - h`` to
+  ``x + O + h``, per channel. Stripe position ``j`` is image column
+  ``s*SW - O + j``. The disc sum ``D`` is the sum of the span sums of all rows
   in the disc. Each channel of ``D`` is at most ``37 * 1023``, so 16 bits
-  hold it.
+  hold it. A span sum is at most ``WINDOW_ROWS * 1023``, which needs 13 bits
+  at seven rows, and a running span sum may be kept modulo its width.
 
 Reciprocal scaling
   Each result channel is ``min(4095, floor((D * RECIPROCAL[b] + 4096) / 8192))``.
@@ -181,12 +191,12 @@ Reciprocal scaling
 Sweeps
   Each line buffer slot keeps a 16-bit mask of the bins of the records in its
   row that have a nonzero matte. For output row ``y`` the slice runs one sweep
-  for every bin in the mask of rows ``y - 3`` to ``y + 3`` that lie in the
+  for every bin in the mask of rows ``y - O`` to ``y + O`` that lie in the
   image, from bin 15 down to bin 0. If that mask is empty it runs one sweep of
-  bin 0, whose results are all zero. A sweep enters ``SW + 6`` stripe
+  bin 0, whose results are all zero. A sweep enters ``SW + 2O`` stripe
   positions, one per cycle, and emits ``SW`` results in column order. Sweeps
   run back to back, so a row of 1,024 columns with all 16 bins present takes
-  ``16 * 262 = 4192`` cycles.
+  ``16 * 262 = 4192`` cycles at seven rows.
 
 Result flags
   ``res_first`` marks the results of the row's first sweep and ``res_last``
@@ -203,8 +213,9 @@ Settings
 Line buffer and prefetch
 ------------------------
 
-A slot holds one stripe row of ``SW + 6`` records, three to a 126-bit word
-with bits [127:126] zero. At ``SW = 256`` a row is 262 records, which is 87
+A slot holds one stripe row of ``SW + 2O`` records, three to a 126-bit word.
+Bits [127:126] and the record places after a row's last record are unused
+and never read. At ``SW = 256`` a row is 262 records, which is 87
 full words and one record in word 87, so 88 words. The slice has eight
 slots, ``WINDOW_ROWS + 1`` at seven rows. Seven hold the rows of the current
 window and the eighth takes the row being written. Slot ``i`` lives in macro ``i/2``, and
@@ -339,8 +350,8 @@ The core side copies the shadow set into a staging set. It confirms that the
 request is still up two synchronizer delays after its copy and only then
 loads the pending set from staging in one cycle and acknowledges. A request
 that fell in the meantime (an APB reset) leaves the pending set untouched.
-The pending set becomes active at the next frame boundary at the input, or at
-once when no frame has started since reset.
+The pending set becomes active while the front end is between frames, so at
+the latest at the next frame boundary at the input.
 
 The APB side keeps a committed flag. A completed commit sets it, and any
 write to the shadow set or an APB reset clears it. The core reports a
@@ -367,8 +378,9 @@ two local stages. Clock gates are open while their domain is in reset.
 A core reset alone clears the front end, the slices, the compositor, the
 output buffers, the staging, pending and active sets and the configured
 level. The APB registers keep their values, and the APB side copies the
-committed set again. An APB reset alone clears the shadow set, the committed
-flag and any commit in progress. The core keeps its sets.
+committed set again. An APB reset alone returns the shadow set to its reset
+values (``WIDTH`` 8, ``HEIGHT`` 1, the rest 0) and clears the committed flag
+and any commit in progress. The core keeps its sets.
 
 Memories are not cleared. No logic reads a line buffer word before it was
 written, because the slot masks are cleared and a slot is swept only after
