@@ -48,6 +48,7 @@
   "spec": "doc/spec.rst",
   "model": "model/bkh_model.py",
   "macros": [
+    "fakeram_256x128",
     "fakeram7_128x64"
   ],
   "platform": "asap7",

@@ -48,7 +48,8 @@
   "spec": "doc/spec.rst",
   "model": "model/bkh_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {
