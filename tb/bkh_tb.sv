@@ -789,10 +789,20 @@ module bkh_tb;
   endtask
 
   // WATCHDOG
+  // About three times each test's length with the design as specified
   longint watchdog_ns = 2000000;
 
   initial begin
     #1;
+    case (test_name)
+      "workload": watchdog_ns = 150000;
+      "random": watchdog_ns = 700000;
+      "stalls": watchdog_ns = 450000;
+      "resets": watchdog_ns = 250000;
+      "reset_min": watchdog_ns = 150000;
+      "commit", "edges", "narrow", "cases": watchdog_ns = 100000;
+      default: watchdog_ns = 2000000;
+    endcase
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns);
     if (!finished) begin
