@@ -22,8 +22,8 @@ signoff-bench:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
 
 # The placed slice is judged on its DEF; the compositor and top on their synthesized netlists.
-early-bkh_slice:
-	$(SIGNOFF) run signoff/bkh_slice.toml --early $(SLICE_PLACED_DEF)
+early-bkh_slice: $(SLICE_PLACED_DEF)
+	$(SIGNOFF) run signoff/bkh_slice.toml --early $<
 early-bkh_comp: build/bkh_comp/synth/bkh_comp.v
 	$(SIGNOFF) run signoff/bkh_comp.toml --early $<
 early-bkh_top: build/bkh_top/synth/bkh_top.v
