@@ -104,6 +104,7 @@ task automatic test_stalls();
 endtask
 
 task automatic test_commit();
+  bit done;
   bkh_settings first;
   bkh_settings second;
   bkh_settings third;
@@ -177,6 +178,32 @@ task automatic test_commit();
   apply(random_settings(40, 3));
   repeat (3000) @(posedge core_clk);
   queue_frame(PATTERN_SUBJECT);
+  drain(100000);
+
+  // a second commit and a shadow write issued while a commit runs both wait for it; the write lands afterwards
+  first = random_settings(24, 4);
+  write_settings(first);
+  start_commit();
+  set_possible = 1'b1;
+  apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
+  apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
+  apb_write(ADDR_RADIUS + 12'd12, 32'(7 - first.radius[3]));
+  wait_commit_done(done);
+  pending = first.copy();
+  shadow = first.copy();
+  shadow.radius[3] = 7 - first.radius[3];
+  committed_flag = 1'b0;
+  commit_busy = 1'b0;
+  expect_register(ADDR_RADIUS + 12'd12, 32'(shadow.radius[3]), "RADIUS[3] written during a commit");
+  queue_frame(PATTERN_ALL_BINS);
+  drain(100000);
+
+  // the shadow write cleared the committed flag, so a core reset leaves the core without a set until a commit
+  core_reset(10);
+  pending = shadow.copy();
+  queue_frame(PATTERN_ALL_BINS);
+  check_no_set(800);
+  commit();
   drain(100000);
 
   // back-to-back frames where only the reciprocals change, ending with a wide radius
