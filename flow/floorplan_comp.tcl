@@ -22,7 +22,7 @@ set die_width [expr {4 * $slice_die_width + 3 * $partition_gap}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
 set tap_area [expr {$core_width / $tap_distance * 2 * 0.108 * $row_height * 100}]
-set needed [expr {($cell_area * (1 + $routing_growth) + $tap_area + 8 * [master_area $macro_master]) / $utilization(bkh_comp)}]
+set needed [expr {($cell_area * (1 + $routing_growth(bkh_comp)) + $tap_area + 8 * [master_area $macro_master]) / $utilization(bkh_comp)}]
 set least_height [expr {$macro_height + $comp_min_rows_below_macros * $row_height}]
 set core_height [snap_up [expr {max($needed / $core_width, $least_height)}] [expr {2 * $row_height}]]
 puts "floorplan: scan cell area [format %.1f $cell_area] um2, core $core_width x $core_height um"
@@ -45,6 +45,29 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_macro_at [lindex $macros [expr {2 * $lane}]] [expr {$middle - $macro_width}] $macro_y R0
   place_macro_at [lindex $macros [expr {2 * $lane + 1}]] $middle $macro_y MY
 }
+
+# OUTPUT STAGES
+# Each lane's output buffer and output register see the ready of its east-edge
+# port in the same cycle, so they are held at the east end of the strip, from
+# lane 3's macros to the core edge. The forward and return slices stay free
+# and spread over the way from each lane.
+set stage_x [expr {[ord::dbu_to_microns [[[lindex $macros 6] getBBox] xMin]] - $macro_halo}]
+set output_region [odb::dbRegion_create [block] output_stages]
+odb::dbBox_create $output_region [ord::microns_to_dbu $stage_x] [ord::microns_to_dbu $core_ly] \
+  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $core_uy]
+set output_group [odb::dbGroup_create $output_region output_stages]
+set staged 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[string match {u_lane[0-3].u_output.*} $name] && ![regexp {\.u_output\.(g_slices|returned)} $name]} {
+    $output_group addInst $inst
+    incr staged
+  }
+}
+if {$staged == 0} {
+  error "floorplan: no output stage registers found under u_lane*.u_output"
+}
+puts "floorplan: $staged output stage registers held east of [format %.1f $stage_x] um"
 
 # PINS
 # Result pins stand exactly above the result pins of each slice. Clock, reset

@@ -20,7 +20,7 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
 set core_height [snap_up $slice_core_height [expr {2 * $row_height}]]
 set tap_area [expr {($core_height / $row_height) * 7 * 0.108 * $row_height}]
-set needed [expr {($cell_area * (1 + $routing_growth) + $tap_area + 4 * [master_area $macro_master]) / $utilization(bkh_slice)}]
+set needed [expr {($cell_area * (1 + $routing_growth(bkh_slice)) + $tap_area + 4 * [master_area $macro_master]) / $utilization(bkh_slice)}]
 set core_width [snap_up [expr {$needed / $core_height}] $pin_step]
 puts "floorplan: scan cell area [format %.1f $cell_area] um2, core $core_width x $core_height um"
 

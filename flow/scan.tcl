@@ -43,6 +43,7 @@ proc swap_scan_flops {} {
       continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -55,6 +56,9 @@ proc swap_scan_flops {} {
       }
     }
     [$flop findITerm SE] connect $scan_enable
+    if {$group != "NULL"} {
+      $group addInst $flop
+    }
     incr swapped
   }
   puts "scan: $swapped flops swapped to scan flops"

@@ -173,7 +173,7 @@ def check_utilization(report, design, lefs, settings, level):
         used += width * height
     utilization = used / core_area
     target = number(settings, "utilization(%s)" % level)
-    growth = number(settings, "routing_growth")
+    growth = number(settings, "routing_growth(%s)" % level)
     low = target / (1 + growth) - 0.06
     report.check(low <= utilization <= target + TOLERANCE,
                  "utilization %.1f%% lies between %.1f%% and the target %.1f%% (growth to routing still to come)"
@@ -296,7 +296,7 @@ def clock_root(design, lefs, index, flop):
 
 
 def is_repeater(master):
-    return re.match(r"(BUF|INV|HB)", master) is not None
+    return re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master) is not None
 
 
 def through_repeaters(design, lefs, index, net, wanted):

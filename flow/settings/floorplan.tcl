@@ -1,11 +1,12 @@
 # UTILIZATION
 # Cells, taps and macros over the core, judged on the routed database, so the
 # outline allows for the growth from the scan netlist to routing. Placement
-# alone added 9% to the slice's scan cells, and the tree and hold repair come
-# on top.
+# alone added 9% to the slice's scan cells and 21% to the compositor's, whose
+# output stages crowd the east end; the tree and hold repair come on top.
 set utilization(bkh_slice) 0.48
 set utilization(bkh_comp) 0.54
-set routing_growth 0.15
+set routing_growth(bkh_slice) 0.15
+set routing_growth(bkh_comp) 0.25
 
 # SITE AND GRID STEPS
 set site asap7sc7p5t
