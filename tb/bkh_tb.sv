@@ -156,7 +156,6 @@ module bkh_tb;
   // SOURCE
   typedef struct {
     int pattern;
-    int seed;
   } frame_request_t;
 
   frame_request_t frame_queue [$];
@@ -171,9 +170,8 @@ module bkh_tb;
   bit scramble_marks = 1'b0;     // tlast and tuser mark nothing, so they may be anything
   int frames_started = 0;
   longint pixels_accepted = 0;
-  longint last_input_cycle = 0;
 
-  // Expected words of the files of a case, per stream
+  // CASE FILES
   logic [40:0] file_word [STRIPES][$];
   logic [47:0] file_pixel [$];
   logic [31:0] file_config [0:49];
@@ -187,7 +185,6 @@ module bkh_tb;
   int expect_frame [STRIPES][$];
   longint words_seen [STRIPES] = '{default: 0};
   longint row_end_cycle [STRIPES][$];
-  longint last_output_cycle = 0;
 
   task automatic finish_bench();
     finished = 1'b1;
@@ -341,7 +338,6 @@ module bkh_tb;
     accepted = s_pix_tvalid === 1'b1 && s_pix_tready === 1'b1;
     if (accepted) begin
       pixels_accepted++;
-      last_input_cycle = core_cycle;
       pixel_index++;
       if (pixel_index == frame_width * frame_height) begin
         frame_active = 1'b0;
@@ -430,7 +426,6 @@ module bkh_tb;
     logic [40:0] other;
     int choice;
     int frame;
-    last_output_cycle = core_cycle;
     words_seen[s]++;
     if (seen[40] === 1'b1) begin
       row_end_cycle[s].push_back(core_cycle);
@@ -748,7 +743,6 @@ module bkh_tb;
   task automatic queue_frame(int pattern);
     frame_request_t request;
     request.pattern = pattern;
-    request.seed = random_below(1 << 30);
     frame_queue.push_back(request);
   endtask
 
