@@ -66,19 +66,19 @@ place_macro_at [lindex $comps 0] $side_channel $comp_y R0
 
 # PINS
 # Pixel input in the lower half of the west edge and APB in the upper half,
-# each with its clock; outputs on the east edge; scan on the south edge under
-# the partitions whose chains it feeds.
+# each with its clock; outputs in the lower half of the east edge; scan on the
+# south edge under the partitions whose chains it feeds.
 suppress_message PPL 70
 set half [expr {$die_uy / 2}]
 
 # core_rst_n forces s_pix_tready on the west edge and every m_out*_tvalid on
 # the east edge low within one period, so it enters in the middle of the south
-# edge, halfway to both.
+# edge, halfway to both, and the outputs keep to the lower half of their edge.
 place_pin_row core_rst_n bottom [expr {($die_lx + $die_ux) / 2}] $pin_step M5
 
 set_io_pin_constraint -pin_names [concat [get_ports s_pix_*] [get_ports core_clk]] -region left:0-$half
 set_io_pin_constraint -pin_names [concat [get_ports apb_*] [get_ports apb_rst_n]] -region left:$half-$die_uy
-set_io_pin_constraint -pin_names [get_ports m_out*] -region right:*
+set_io_pin_constraint -pin_names [get_ports m_out*] -region right:0-$half
 set_io_pin_constraint -pin_names [concat [get_ports scan_*]] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
