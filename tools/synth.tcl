@@ -38,5 +38,7 @@ synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 10 > $out/paths.txt
+report_checks -path_count 5 -from [all_inputs] > $out/paths_in.txt
+report_checks -path_count 5 -to [all_outputs] > $out/paths_out.txt
 report_check_types -max_slew -max_capacitance > $out/electrical.txt
 write_netlist $out/$top.v
