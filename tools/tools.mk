@@ -98,10 +98,11 @@ synth: synth-slice synth-comp synth-top
 # off both designs, since the chains are stitched after placement.
 # $(1) level, $(2) job name, $(3) netlist to prove
 define equivalence_rule
-build/$(1)/$(2)/inputs.sha256: FORCE
-	$$(call write_stamp,$$@,$(EQCHECK) $(GATESYN) $(EQCHECK_WALL_S),$$($(1)_FILES) $(3) tools/eqcheck_job.py tools/tools.mk $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)))
+# The netlist is made first and then hashed with the rest, so that only its content counts.
+build/$(1)/$(2)/inputs.sha256: FORCE | $(3)
+	$$(call write_stamp,$$@,$(EQCHECK) $(GATESYN) $(EQCHECK_WALL_S),$$($(1)_FILES) $(3) build/$(1)/synth/inputs.sha256 tools/eqcheck_job.py tools/tools.mk $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)))
 
-build/$(1)/$(2)/passed: build/$(1)/$(2)/inputs.sha256 $(3)
+build/$(1)/$(2)/passed: build/$(1)/$(2)/inputs.sha256
 	rm -rf build/$(1)/$(2)/in build/$(1)/$(2)/out $$@
 	mkdir -p build/$(1)/$(2)/in build/$(1)/$(2)/out
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)),--lib $(lib)) \
