@@ -71,6 +71,7 @@ module bkh_comp_lane
     .clk           (clk),
     .gated_clk     (gated_clk),
     .reset_n       (reset_n),
+    .rst_n         (rst_n),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
@@ -385,6 +386,7 @@ module bkh_comp_lane
   ) u_output (
     .clk             (gated_clk),
     .reset_n         (reset_n),
+    .rst_n           (rst_n),
     .pixel_valid     (divide_valid[DIVIDE_STAGES]),
     .pixel           (final_bits),
     .pixel_end       (divide_end[DIVIDE_STAGES]),
@@ -401,10 +403,11 @@ module bkh_comp_lane
   assign busy = head_valid | out_valid | read_valid | capture_valid | product_valid | (credits != CREDIT_BITS'(OUTPUT_DEPTH));
 
   // MACRO PORT CHECKS
-  assert property (@(posedge clk) disable iff (!reset_n) !(read_even && write_even));
-  assert property (@(posedge clk) disable iff (!reset_n) !(read_odd && write_odd));
-  assert property (@(posedge clk) disable iff (!reset_n) !((read_even || read_odd) && read_write && read_column == column));
-  assert property (@(posedge clk) disable iff (!reset_n) !((read_even || read_odd) && capture_write && capture_column == column));
-  assert property (@(posedge clk) disable iff (!reset_n) !((read_even || read_odd) && product_write && product_column == column));
+  // The checks also wait for rst_n, because the retimed reset holds any value until a reset has passed it.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(read_even && write_even));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(read_odd && write_odd));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !((read_even || read_odd) && read_write && read_column == column));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !((read_even || read_odd) && capture_write && capture_column == column));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !((read_even || read_odd) && product_write && product_column == column));
 
 endmodule

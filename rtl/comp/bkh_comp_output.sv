@@ -8,6 +8,7 @@ module bkh_comp_output
 ) (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      rst_n,    // ahead of the retiming, arms the checks
 
   // FINAL PIXELS
   input  logic                      pixel_valid,
@@ -152,6 +153,6 @@ module bkh_comp_output
   assign credit_return = returned[RETURN_SLICES];
 
   // No pixel arrives at a full buffer
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(push && count == COUNT_BITS'(DEPTH)));
 
 endmodule

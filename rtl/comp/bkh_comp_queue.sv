@@ -7,6 +7,7 @@ module bkh_comp_queue
   input  logic                   clk,
   input  logic                   gated_clk,
   input  logic                   reset_n,
+  input  logic                   rst_n,    // ahead of the retiming, arms the checks
 
   // RESULT LINK
   input  logic                   res_valid,
@@ -100,6 +101,6 @@ module bkh_comp_queue
   assign {head_frame, head_end, head_last, head_first, head_data} = stored ? entry[0] : arrival_entry;
 
   // A result is never offered to a full queue
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && count == COUNT_BITS'(DEPTH) && !shift));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(push && count == COUNT_BITS'(DEPTH) && !shift));
 
 endmodule
