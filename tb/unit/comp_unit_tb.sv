@@ -105,6 +105,7 @@ module comp_unit_tb;
   pixel_t  expected [LANES][$];
   int      sent [LANES];
   int      received [LANES];
+  int      waits [LANES];
 
   function automatic int over_field(int field, int channel, int coverage);
     longint sum;
@@ -199,6 +200,8 @@ module comp_unit_tb;
         if (pending) begin
           res_valid[lane] = 1'b0;
           sent[lane]++;
+        end else if (res_valid[lane] && sent[lane] > 0) begin
+          waits[lane]++;
         end
         if (!res_valid[lane] && stimulus[lane].size() > 0 && $urandom_range(0, 99) >= gap_percent) begin
           r = stimulus[lane].pop_front();
@@ -252,6 +255,7 @@ module comp_unit_tb;
   int total_results;
   int longest;
   int sweeps_limit;
+  int next_switch;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
@@ -275,6 +279,13 @@ module comp_unit_tb;
       stall_percent = 30;
       for (int lane = 0; lane < LANES; lane++) begin
         build_frame(lane, 64 + lane, 3, 6);
+      end
+    end else if (test == "stall") begin
+      gap_percent = 10;
+      widths = '{256, 255, 130, 67};
+      for (int lane = 0; lane < LANES; lane++) begin
+        build_frame(lane, widths[lane], 4, 3);
+        build_frame(lane, widths[3 - lane], 3, 2);
       end
     end else if (test == "narrow") begin
       gap_percent = 20;
@@ -304,6 +315,7 @@ module comp_unit_tb;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
     cycles = 0;
+    next_switch = 0;
     if (test == "reset") begin
       repeat ($urandom_range(300, 900)) @(posedge clk);
       @(negedge clk);
@@ -325,6 +337,11 @@ module comp_unit_tb;
       if (test == "random" && cycles % 5000 == 0) begin
         stall_percent = (stall_percent == 40) ? 95 : 40;
       end
+      // Outputs stop for long enough to fill every buffer, then run with some back-pressure
+      if (test == "stall" && cycles >= next_switch) begin
+        stall_percent = (stall_percent == 100) ? $urandom_range(0, 50) : 100;
+        next_switch = cycles + ((stall_percent == 100) ? $urandom_range(100, 600) : $urandom_range(20, 300));
+      end
     end
     if (cycles >= 2000000) begin
       $display("watchdog: pixels still expected %0d %0d %0d %0d", expected[0].size(), expected[1].size(), expected[2].size(), expected[3].size());
@@ -336,6 +353,13 @@ module comp_unit_tb;
       if (cycles > longest + 64) begin
         $display("lane slower than one result per cycle");
         failed = 1'b1;
+      end
+      // With outputs always ready and a stripe of even width, a result can wait only for a credit
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (waits[lane] != 0) begin
+          $display("lane %0d: results waited %0d cycles", lane, waits[lane]);
+          failed = 1'b1;
+        end
       end
     end
     if (failed) begin
