@@ -3,11 +3,15 @@ source $flow_dir/settings/place.tcl
 
 load_stage 3_repair_design
 
-# LEGALIZE, REPAIR SETUP, LEGALIZE AGAIN
+# LEGALIZE AND REPAIR SETUP
+# Legalizing after a repair moves the new cells and loses some of what the
+# repair gained, so a second, smaller round follows the first.
 detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -84,7 +84,7 @@ place-comp: build/bkh_comp/place/4_detail_place.odb
 place-top: build/bkh_top/place/4_detail_place.odb
 
 check-floorplan: build/bkh_slice/place/2_global_place.def
-	python3 scripts/check_floorplan.py bkh_slice --global-placement --def $<
+	python3 scripts/check_floorplan.py bkh_slice --def $<
 check-floorplan-slice: build/bkh_slice/place/4_detail_place.odb
 	python3 scripts/check_floorplan.py bkh_slice --def build/bkh_slice/place/4_detail_place.def
 check-floorplan-comp: build/bkh_comp/place/4_detail_place.odb

@@ -34,7 +34,10 @@ set report [stitch_scan_chains $chains]
 write_chain_report $report $out_dir/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
+# The stage ends legalized, so that its DEF keeps the macro halos and can be
+# judged like a placed design.
 global_placement -timing_driven -incremental -density $place_density($level)
+detailed_placement
 
 estimate_parasitics -placement
 report_worst_slack -max

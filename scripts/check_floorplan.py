@@ -10,7 +10,6 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SCAN_LIMIT = 500
 TOLERANCE = 0.01
-GLOBAL_PLACEMENT = False
 
 
 # SETTINGS
@@ -181,8 +180,6 @@ def check_utilization(report, design, lefs, settings, level):
 
 
 def check_keepouts(report, design, lefs, halo):
-    if GLOBAL_PLACEMENT:
-        halo = 0.0
     macro_boxes = [bbox(component, lefs) for component in blocks(design, lefs).values()]
     intruders = 0
     for name, component in design["components"].items():
@@ -489,7 +486,7 @@ def check_top(report, design, lefs, settings):
     check_pin_sides(report, design, [
         (r"s_pix_\w+(\[\d+\])?", "left", (die[1], half)),
         (r"apb_p\w+(\[\d+\])?", "left", (half, die[3])),
-        (r"m_out\d_\w+(\[\d+\])?", "right", None),
+        (r"m_out\d_\w+(\[\d+\])?", "right", (die[1], half)),
         (r"scan_\w+(\[\d+\])?", "bottom", None),
     ])
     check_reserved_tracks(report, design, settings)
@@ -536,12 +533,8 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed level")
     parser.add_argument("level", choices=["bkh_slice", "bkh_comp", "bkh_top"])
     parser.add_argument("--def", dest="def_file", help="placed DEF; default: the level's latest placement stage")
-    parser.add_argument("--global-placement", action="store_true",
-                        help="cells are not legalized yet, so they are kept off the macros but not out of the halo")
     arguments = parser.parse_args()
     level = arguments.level
-    global GLOBAL_PLACEMENT
-    GLOBAL_PLACEMENT = arguments.global_placement
     def_file = arguments.def_file
     if def_file is None:
         stages = sorted(glob.glob(os.path.join(ROOT, "build", level, "place", "[0-9]_*.def")))

@@ -14,3 +14,4 @@ set top_apb_chains 2
 # scan_en reaches every flop, and the fanout limit gives it a buffer tree.
 set max_fanout 24
 set setup_margin 10
+set repair_rounds 2
