@@ -30,7 +30,13 @@ module bkh_comp_lane
   localparam int FINAL_STEPS = PIXEL_BITS - DIVIDE_STAGES * DIVIDE_STEPS;
   localparam int OUTPUT_SLICES = 1;
   localparam int RETURN_SLICES = 1;
-  localparam int OUTPUT_DEPTH = 13;
+
+  // A credit is away from issue until the cycle after its return reaches the counter: read, capture,
+  // product and over stages, the divider and quotient registers, the forward slices, the output
+  // register and the return slices. A buffer of that many entries lets a lane issue a final pixel in
+  // every cycle.
+  localparam int PIPELINE_STAGES = 4 + DIVIDE_STAGES + 2;
+  localparam int OUTPUT_DEPTH = PIPELINE_STAGES + OUTPUT_SLICES + 1 + RETURN_SLICES + 1;
   localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH + 1);
   localparam int CHANNEL = RESULT_CHANNEL_BITS;
   localparam int FIELD = ACC_FIELD_BITS;
@@ -367,7 +373,14 @@ module bkh_comp_lane
     end
   end
 
-  // The last steps run into the first output slice
+  // QUOTIENT
+  // The last steps end in a register of the lane, so that the wire toward the east edge starts at a
+  // register and not behind the divider's subtractors.
+  logic                    quotient_valid;
+  logic                    quotient_end;
+  logic                    quotient_row_first;
+  logic [3*PIXEL_BITS-1:0] quotient;
+
   bkh_comp_divide #(
     .STEPS (FINAL_STEPS)
   ) u_final (
@@ -378,6 +391,20 @@ module bkh_comp_lane
     .out_bits      (final_bits)
   );
 
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      quotient_valid <= 1'b0;
+      quotient_end <= 1'b0;
+      quotient_row_first <= 1'b0;
+      quotient <= '0;
+    end else begin
+      quotient_valid <= divide_valid[DIVIDE_STAGES];
+      quotient_end <= divide_end[DIVIDE_STAGES];
+      quotient_row_first <= divide_row_first[DIVIDE_STAGES];
+      quotient <= final_bits;
+    end
+  end
+
   // OUTPUT PATH
   bkh_comp_output #(
     .SLICES        (OUTPUT_SLICES),
@@ -387,10 +414,10 @@ module bkh_comp_lane
     .clk             (gated_clk),
     .reset_n         (reset_n),
     .rst_n           (rst_n),
-    .pixel_valid     (divide_valid[DIVIDE_STAGES]),
-    .pixel           (final_bits),
-    .pixel_end       (divide_end[DIVIDE_STAGES]),
-    .pixel_row_first (divide_row_first[DIVIDE_STAGES]),
+    .pixel_valid     (quotient_valid),
+    .pixel           (quotient),
+    .pixel_end       (quotient_end),
+    .pixel_row_first (quotient_row_first),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .out_data        (out_data),
