@@ -31,16 +31,19 @@ Fix, in ``flow/settings/floorplan.tcl``:
 Results
 -------
 
-====================  ==================  ==================
-figure                run 1               run 2
-====================  ==================  ==================
-core (um)             121.39 x 185.22     119.23 x 192.78
-die (um)              123.55 x 187.38     121.39 x 194.94
-placed utilization    47.7%               46.5%
-WNS / TNS (ps)        +53.5 / 0           +50.2 / 0
-longest scan chain    383 of 500          383 of 500
-floorplan check       22 passed           22 passed
-====================  ==================  ==================
+Run 3 is the same outline rule on the next netlist of the slice (23,884
+cells, 7,788 registers), with the setup repair in two rounds.
+
+====================  ==================  ==================  ==================
+figure                run 1               run 2               run 3
+====================  ==================  ==================  ==================
+core (um)             121.39 x 185.22     119.23 x 192.78     120.10 x 192.78
+die (um)              123.55 x 187.38     121.39 x 194.94     122.26 x 194.94
+placed utilization    47.7%               46.5%               46.6%
+WNS / TNS (ps)        +53.5 / 0           +50.2 / 0           +31.9 / 0
+longest scan chain    383 of 500          383 of 500          390 of 500
+floorplan check       22 passed           22 passed           22 passed
+====================  ==================  ==================  ==================
 
 The worst path of run 2 is the reciprocal product, as in synthesis::
 

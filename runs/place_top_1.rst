@@ -1,5 +1,5 @@
 Top placement 1: outline, channels and the core reset pin
-========================================================
+=========================================================
 
 We placed ``bkh_top`` from the netlist of ``make synth-top`` on the top RTL of
 commit ``3846942`` (9,952 cells, 3,383 registers), with
@@ -19,19 +19,20 @@ by the slices and the strip is shared by the south channel, the gap under the
 strip and the north channel, each under 12 um. Partition origins stay on the
 0.432 um step, so every partition pin lies on a track of the top.
 
-=========================  ==============
-figure                     value
-=========================  ==============
-die (um)                   526.18 x 263.09
-width over height          2.000
-west and east channels     11.23 um
-south channel              11.90 um
-between slices             6.05 um
-under the strip            7.24 um
-north channel              11.75 um
-scan chains of the top     8 on core_clk (357 or 358 flops), 2 on apb_clk (256)
-bumps on M9 straps         105 of 105
-=========================  ==============
+=========================  ==================  ==================
+figure                     first runs          last run
+=========================  ==================  ==================
+die (um)                   526.18 x 263.09     529.63 x 264.82
+width over height          2.000               2.000
+west and east channels     11.23 um            11.23 um
+south channel              11.90 um            11.90 um
+between slices             6.05 um             6.05 um
+under the strip            7.24 um             6.28 um
+north channel              11.75 um            11.74 um
+core_clk chains            8 of 357 or 358     8 of 357 or 358
+apb_clk chains             2 of 256            2 of 256
+bumps on M9 straps         105 of 105          105 of 105
+=========================  ==================  ==================
 
 The first top grid centred its M7 straps between tracks, so they stood within
 spacing of the reserved tracks. The floorplan check caught it on that DEF
@@ -59,31 +60,47 @@ One pin has to reach ``s_pix_tready`` on the west edge and all four
 ``m_outN_tvalid`` on the east edge, so we put it in the middle of the south
 edge, next to the synchronizer. A second try also pulled ``s_pix_tready`` and
 the four ``tvalid`` pins to the south ends of their edges. That made things
-worse (-148 ps), because the gating gates stay by the output registers near
-the compositor, and we took it back.
+worse (-148 ps), because the gating gates stay by the output registers, and
+we took it back. Keeping all ``m_out*`` pins in the lower half of the east
+edge instead brought the output registers and their gates down towards the
+synchronizer.
 
-=================================  ==============  ==============  ==============
-run                                WNS (ps)        TNS (ps)        worst path
-=================================  ==============  ==============  ==============
-reset pin on the west edge         -221.9          -2,885          core_rst_n to m_out2_tvalid
-reset pin mid south edge           -62.1           -326            stage2 to m_out3_tvalid
-and forced outputs at south ends   -148.3          -1,081          stage2 to m_out2_tvalid
-=================================  ==============  ==============  ==============
+The last runs took new slice and compositor views (slice netlist of 23,884
+cells, compositor run 6 of ``runs/place_comp_1.rst``), which made the die
+529.6 x 264.8 um. Legalization after the setup repair then lost 32 ps
+(``-47.135`` in the repair's last row, ``-78.984`` after it), on
+``core_rst_n`` through the synchronizer's clear arc to
+``u_commit.u_request_sync``. Setup repair now runs in two rounds, each
+followed by legalization.
 
-Remaining paths
----------------
+=====================================  ==========  ==========  ======================================
+run                                    WNS (ps)    TNS (ps)    worst path
+=====================================  ==========  ==========  ======================================
+reset pin on the west edge             -221.9      -2,885      core_rst_n to m_out2_tvalid
+reset pin mid south edge               -62.1       -326        stage2 to m_out3_tvalid
+and forced outputs at south ends       -148.3      -1,081      stage2 to m_out2_tvalid
+outputs in the lower half (instead)    -14.6       -37         stage2 to m_out0_tvalid
+new partition views, one repair        -60.5       -110        core_rst_n to u_request_sync.stage2
+two repair rounds                      +26.4       0
+compositor run 6 views                 +16.6       0
+=====================================  ==========  ==========  ======================================
 
-- ``u_core_reset_sync.stage2`` to ``m_outN_tvalid``, -62 ps. The synchronizer's
+Paths to watch
+--------------
+
+The top now meets at placement, but two paths came within a few picoseconds
+in other placements and are worth the RTL changes asked for in the layout
+notes:
+
+- ``u_core_reset_sync.stage2`` to ``m_outN_tvalid``. The synchronizer's
   output feeds the whole core reset tree, and each output's gate hangs eight
-  buffers down that tree. The RTL needs a driver of its own for the five gates
-  (a second synchronizer by the output buffers, or a copy of the second stage).
-- ``u_front.u_record.u_*.biased`` to ``u_front.u_record.record_data``, -31 ps.
-  The premultiply's three-operand sum maps to a ripple of ten full adders
-  ahead of the record's clamp. The sum needs a register of its own or a faster
-  adder.
-
-Both requests stand in the layout notes with their paths. The top stays at
--62 ps, above the 45 ps goal, until they land.
+  buffers down that tree. A driver of its own for the five gates (a second
+  synchronizer by the output buffers, or a copy of the second stage) would
+  free it.
+- ``u_front.u_record.u_*.biased`` to ``u_front.u_record.record_data``, -120 to
+  -31 ps in the first placements. The premultiply's three-operand sum maps to
+  a ripple of ten full adders ahead of the record's clamp, and needs a
+  register of its own or a faster adder.
 
 Not checked
 -----------
