@@ -84,6 +84,25 @@ register of high fan-out at its start.
 - Top: ``u_pixel_skid.out_data[41]`` to ``u_front.u_record.u_red.biased[16]``,
   the premultiply ``C * matte + 127`` straight from the input skid register.
 
+After the first RTL fix
+-----------------------
+
+The slice moved the reciprocal product over two stages and split the
+planner's row setup (commit ``c970d23``). We synthesized all levels again at
+commit ``2ac08f5``. The compositor and the top were unchanged.
+
+=============  ===================  ===================
+level          ``aad5f8d``          ``2ac08f5``
+=============  ===================  ===================
+``bkh_slice``  23,211 / -70.5 ps    23,884 / -53.1 ps
+``bkh_comp``   35,927 / -61.2 ps    35,927 / -61.2 ps
+``bkh_top``    9,602 / -34.8 ps     9,609 / -32.1 ps
+=============  ===================  ===================
+
+The scaling path now misses by 51.8 ps before repair, and the slice's worst
+path is a span sum, ``u_window.g_row[2].code[12]`` to
+``u_span.g_row[2].g_channel[3].sum[12]`` at -53.1 ps.
+
 Open
 ----
 
