@@ -66,7 +66,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/bkh_top.func.sdc",
       "constraints/bkh_top.shift.sdc"

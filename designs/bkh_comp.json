@@ -53,7 +53,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/bkh_comp.func.sdc",
       "constraints/bkh_comp.shift.sdc"
