@@ -61,8 +61,13 @@ module bkh_comp
   assign scan_out = '0;
 
   // LANES
+  // Lane s stands above slice s, so its distance to the east edge falls from about 400 um in lane 0 to
+  // the lane's own width in lane 3. Each lane gets one forward and one return slice per 120 um of it.
 
-  bkh_comp_lane u_lane0 (
+  bkh_comp_lane #(
+    .OUTPUT_SLICES (3),
+    .RETURN_SLICES (3)
+  ) u_lane0 (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -79,7 +84,10 @@ module bkh_comp
     .out_last  (out0_last)
   );
 
-  bkh_comp_lane u_lane1 (
+  bkh_comp_lane #(
+    .OUTPUT_SLICES (2),
+    .RETURN_SLICES (2)
+  ) u_lane1 (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -96,7 +104,10 @@ module bkh_comp
     .out_last  (out1_last)
   );
 
-  bkh_comp_lane u_lane2 (
+  bkh_comp_lane #(
+    .OUTPUT_SLICES (1),
+    .RETURN_SLICES (1)
+  ) u_lane2 (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -113,7 +124,10 @@ module bkh_comp
     .out_last  (out2_last)
   );
 
-  bkh_comp_lane u_lane3 (
+  bkh_comp_lane #(
+    .OUTPUT_SLICES (0),
+    .RETURN_SLICES (0)
+  ) u_lane3 (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

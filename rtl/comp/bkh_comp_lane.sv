@@ -1,7 +1,10 @@
 // Compositor lane: blends one stripe's bin results into running fields and sends its final pixels.
 module bkh_comp_lane
   import bkh_pkg::*;
-(
+#(
+  parameter int OUTPUT_SLICES = 1,  // forward register slices to the east edge
+  parameter int RETURN_SLICES = 1   // credit return slices back from it
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -28,8 +31,6 @@ module bkh_comp_lane
   localparam int DIVIDE_STAGES = 4;
   localparam int DIVIDE_STEPS = 2;
   localparam int FINAL_STEPS = PIXEL_BITS - DIVIDE_STAGES * DIVIDE_STEPS;
-  localparam int OUTPUT_SLICES = 1;
-  localparam int RETURN_SLICES = 1;
 
   // A credit is away from issue until the cycle after its return reaches the counter: read, capture,
   // product and over stages, the divider and quotient registers, the forward slices, the output

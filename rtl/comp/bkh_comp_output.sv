@@ -3,7 +3,7 @@ module bkh_comp_output
   import bkh_pkg::*;
 #(
   parameter int SLICES = 1,
-  parameter int DEPTH = 8,
+  parameter int DEPTH = 14,
   parameter int RETURN_SLICES = 1
 ) (
   input  logic                      clk,
@@ -30,8 +30,6 @@ module bkh_comp_output
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic                  slice_valid [SLICES];
-  logic [ENTRY_BITS-1:0] slice_entry [SLICES];
   logic                  arrive;
   logic [ENTRY_BITS-1:0] arrive_entry;
   logic [ENTRY_BITS-1:0] buffer [DEPTH];
@@ -51,24 +49,32 @@ module bkh_comp_output
   logic                  returned [RETURN_SLICES+1];
 
   // FORWARD SLICES
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int i = 0; i < SLICES; i++) begin
-        slice_valid[i] <= 1'b0;
-        slice_entry[i] <= '0;
-      end
-    end else begin
-      slice_valid[0] <= pixel_valid;
-      slice_entry[0] <= {pixel_row_first, pixel_end, pixel};
-      for (int i = 1; i < SLICES; i++) begin
-        slice_valid[i] <= slice_valid[i-1];
-        slice_entry[i] <= slice_entry[i-1];
+  if (SLICES == 0) begin : g_direct
+    assign arrive = pixel_valid;
+    assign arrive_entry = {pixel_row_first, pixel_end, pixel};
+  end else begin : g_slices
+    logic                  slice_valid [SLICES];
+    logic [ENTRY_BITS-1:0] slice_entry [SLICES];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        for (int i = 0; i < SLICES; i++) begin
+          slice_valid[i] <= 1'b0;
+          slice_entry[i] <= '0;
+        end
+      end else begin
+        slice_valid[0] <= pixel_valid;
+        slice_entry[0] <= {pixel_row_first, pixel_end, pixel};
+        for (int i = 1; i < SLICES; i++) begin
+          slice_valid[i] <= slice_valid[i-1];
+          slice_entry[i] <= slice_entry[i-1];
+        end
       end
     end
-  end
 
-  assign arrive = slice_valid[SLICES-1];
-  assign arrive_entry = slice_entry[SLICES-1];
+    assign arrive = slice_valid[SLICES-1];
+    assign arrive_entry = slice_entry[SLICES-1];
+  end
 
   // BUFFER
   // Credits at the issue stage keep the pixels in flight within the buffer, and each pixel returns its
@@ -81,7 +87,7 @@ module bkh_comp_output
   assign load = pull | bypass;
   assign load_entry = stored ? head_entry : arrive_entry;
 
-  // Head select by comparison, since the depth is not a power of two
+  // Head select by comparison, so that a depth other than a power of two never reads past the end
   always_comb begin
     head_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
