@@ -28,19 +28,16 @@ module bkh_comp_output
 
   localparam int ENTRY_BITS = 3 * PIXEL_BITS + 2;
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic                  arrive;
   logic [ENTRY_BITS-1:0] arrive_entry;
   logic [ENTRY_BITS-1:0] buffer [DEPTH];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [COUNT_BITS-1:0] count;
+  logic                  write_lap;
+  logic                  read_lap;
   logic                  stored;
   logic                  advance;
-  logic                  pull;
-  logic                  bypass;
-  logic                  push;
   logic                  load;
   logic [ENTRY_BITS-1:0] load_entry;
   logic [ENTRY_BITS-1:0] head_entry;
@@ -78,13 +75,12 @@ module bkh_comp_output
 
   // BUFFER
   // Credits at the issue stage keep the pixels in flight within the buffer, and each pixel returns its
-  // credit when it moves into the output register.
-  assign stored = count != '0;
+  // credit when it moves into the output register. Every arriving pixel is written, also one that
+  // passes straight to the output register, so out_ready, which arrives late from the top, reaches
+  // only enables: those of the read index, the row tag, the output register and the credit return.
+  assign stored = (read_index != write_index) | (read_lap != write_lap);
   assign advance = ~out_valid | out_ready;
-  assign pull = advance & stored;
-  assign bypass = advance & ~stored & arrive;
-  assign push = arrive & ~bypass;
-  assign load = pull | bypass;
+  assign load = advance & (stored | arrive);
   assign load_entry = stored ? head_entry : arrive_entry;
 
   // Head select by comparison, so that a depth other than a power of two never reads past the end
@@ -100,20 +96,30 @@ module bkh_comp_output
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_index <= '0;
+      write_lap <= 1'b0;
       read_index <= '0;
-      count <= '0;
+      read_lap <= 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         buffer[i] <= '0;
       end
     end else begin
-      if (push) begin
+      if (arrive) begin
         buffer[write_index] <= arrive_entry;
-        write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+        if (write_index == INDEX_BITS'(DEPTH - 1)) begin
+          write_index <= '0;
+          write_lap <= ~write_lap;
+        end else begin
+          write_index <= write_index + 1'b1;
+        end
       end
-      if (pull) begin
-        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      if (load) begin
+        if (read_index == INDEX_BITS'(DEPTH - 1)) begin
+          read_index <= '0;
+          read_lap <= ~read_lap;
+        end else begin
+          read_index <= read_index + 1'b1;
+        end
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pull);
     end
   end
 
@@ -159,6 +165,6 @@ module bkh_comp_output
   assign credit_return = returned[RETURN_SLICES];
 
   // No pixel arrives at a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(push && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(arrive && read_index == write_index && read_lap != write_lap));
 
 endmodule
