@@ -27,11 +27,13 @@ export FLOW_HOME
 define layout_step
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p build/$(1)/place/logs
-	FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(2) FLOW_SDC=$(3) \
-	  FLOW_SLICE_OUTLINE=build/bkh_slice/place/outline.tcl \
-	  FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
-	  $(PNR) -threads $(PNR_THREADS) -log build/$(1)/place/logs/$(basename $(notdir $(4))).log -exit $(4)
+	$(call layout_step_line,$(1),$(2),$(3),$(4),$(basename $(notdir $(4))))
 endef
+
+# The command alone, with the log named by the fifth argument.
+layout_step_line = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(2) FLOW_SDC=$(3) \
+	  FLOW_SLICE_OUTLINE=build/bkh_slice/place/outline.tcl FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
+	  $(PNR) -threads $(PNR_THREADS) -log build/$(1)/place/logs/$(5).log -exit $(4)
 
 # FLOORPLANS
 build/bkh_slice/place/1_floorplan.odb: flow/floorplan_slice.tcl flow/grid_partition.tcl flow/taps.tcl flow/scan.tcl $(LAYOUT_COMMON) $(SLICE_NETLIST) $(SLICE_SDC)
@@ -69,6 +71,15 @@ build/bkh_slice/place/bkh_slice.lef build/bkh_slice/place/bkh_slice_SS.lib &: bu
 
 build/bkh_comp/place/bkh_comp.lef build/bkh_comp/place/bkh_comp_SS.lib &: build/bkh_comp/place/4_detail_place.odb flow/abstract.tcl
 	$(call layout_step,bkh_comp,$(COMP_NETLIST),$(COMP_SDC),flow/abstract.tcl)
+
+build/bkh_slice/place/bkh_slice_%.lib: build/bkh_slice/place/4_detail_place.odb flow/abstract.tcl
+	FLOW_CORNER=$* $(call layout_step_line,bkh_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/abstract.tcl,abstract_$*)
+
+build/bkh_comp/place/bkh_comp_%.lib: build/bkh_comp/place/4_detail_place.odb flow/abstract.tcl
+	FLOW_CORNER=$* $(call layout_step_line,bkh_comp,$(COMP_NETLIST),$(COMP_SDC),flow/abstract.tcl,abstract_$*)
+
+.PHONY: views
+views: $(foreach level,bkh_slice bkh_comp,$(foreach corner,SS TT FF,build/$(level)/place/$(level)_$(corner).lib))
 
 # TARGETS
 .PHONY: $(foreach l,$(LAYOUT_LEVELS),floorplan-$(l) gpl-$(l) place-$(l) check-floorplan-$(l)) check-floorplan

@@ -7,11 +7,17 @@ set lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram7_128x64.lef]
 
-# SLOW CORNER
+# CORNER
+# The flow times at SS; the partitions' views for TT and FF are written in
+# sessions of their own with FLOW_CORNER set.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
 set liberty_files {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
   }
 }
 lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib
