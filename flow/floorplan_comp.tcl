@@ -21,9 +21,9 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set die_width [expr {4 * $slice_die_width + 3 * $partition_gap}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
-set tap_area [expr {$core_width / $tap_distance * 2 * 0.108 * $row_height * 100}]
-set needed [expr {($cell_area * (1 + $routing_growth(bkh_comp)) + $tap_area + 8 * [master_area $macro_master]) / $utilization(bkh_comp)}]
 set least_height [expr {$macro_height + $comp_min_rows_below_macros * $row_height}]
+set tap_area [tap_area_estimate $core_width $least_height]
+set needed [expr {($cell_area * (1 + $routing_growth(bkh_comp)) + $tap_area + 8 * [master_area $macro_master]) / $utilization(bkh_comp)}]
 set core_height [snap_up [expr {max($needed / $core_width, $least_height)}] [expr {2 * $row_height}]]
 puts "floorplan: scan cell area [format %.1f $cell_area] um2, core $core_width x $core_height um"
 

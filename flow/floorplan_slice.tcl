@@ -19,8 +19,10 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
 set core_height [snap_up $slice_core_height [expr {2 * $row_height}]]
-set tap_area [expr {($core_height / $row_height) * 7 * 0.108 * $row_height}]
-set needed [expr {($cell_area * (1 + $routing_growth(bkh_slice)) + $tap_area + 4 * [master_area $macro_master]) / $utilization(bkh_slice)}]
+set macro_area [expr {4 * [master_area $macro_master]}]
+set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization(bkh_slice) / $core_height}] $pin_step]
+set tap_area [tap_area_estimate $core_width $core_height]
+set needed [expr {($cell_area * (1 + $routing_growth(bkh_slice)) + $tap_area + $macro_area) / $utilization(bkh_slice)}]
 set core_width [snap_up [expr {$needed / $core_height}] $pin_step]
 puts "floorplan: scan cell area [format %.1f $cell_area] um2, core $core_width x $core_height um"
 
@@ -44,10 +46,10 @@ place_macro_at [lindex $macros 2] $east_x $lower_y R0
 place_macro_at [lindex $macros 3] $east_x $upper_y R0
 
 # PINS
-suppress_message PPL 70
 # Stripe records enter at the south edge and results leave at the north edge,
 # both in the middle logic between the macro columns. The clock pin is in the
 # middle of the south edge, with reset and scan beside it.
+suppress_message PPL 70
 set middle [expr {($die_lx + $die_ux) / 2}]
 set stripe_pins [concat [bus_bits st_data*] st_valid st_setting st_last st_ready]
 set stripe_start [expr {$middle - 1.296 - [llength $stripe_pins] * $slice_pin_pitch}]

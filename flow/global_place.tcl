@@ -10,18 +10,14 @@ load_stage 1_floorplan
 global_placement -density $place_density($level)
 
 # SCAN CHAINS
-proc unused_scan_inputs {} {
-  set free {}
-  foreach name [bus_bits scan_in*] {
-    set net [[[block] findBTerm $name] getNet]
-    if {$net == "NULL" || [llength [$net getITerms]] == 0} {
-      lappend free $name
-    }
+# A level's own chains start at the scan_in bits that no partition takes.
+set free_inputs {}
+foreach name [bus_bits scan_in*] {
+  set net [[[block] findBTerm $name] getNet]
+  if {$net == "NULL" || [llength [$net getITerms]] == 0} {
+    lappend free_inputs $name
   }
-  return $free
 }
-
-set free_inputs [unused_scan_inputs]
 if {$level == "bkh_top"} {
   set core_count $top_core_chains
   set chains [dict create \

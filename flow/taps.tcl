@@ -46,3 +46,11 @@ proc tap_short_rows {} {
   }
   puts "taps: $added taps added in short row pieces"
 }
+
+# Taps and end caps of a core of this size, for the outline.
+proc tap_area_estimate {width height} {
+  global tap_master tap_distance row_height
+  set master [[ord::get_db] findMaster $tap_master]
+  set per_row [expr {$width / $tap_distance + 2}]
+  return [expr {$height / $row_height * $per_row * [master_area $master]}]
+}
