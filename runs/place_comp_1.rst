@@ -9,11 +9,12 @@ Each lane's two macros stand back to back in the middle of the lane against
 the north edge, the even one R0 with its pins to the west, the odd one MY.
 
 Runs 1 and 2 used netlists of the compositor RTL of commit ``eff051c`` and of
-the working tree just after it (quotient register added). Runs 3 to 6 used
+the working tree just after it (quotient register added). Runs 3 to 5 used
 netlists that we synthesized with the project's synthesis script from the RTL
-in progress, with one to three output slices per lane, before that RTL was
-committed. Their figures show what the floorplan does and must be taken again
-on the committed RTL.
+in progress, with none to three output slices per lane, before it was
+committed. Run 6 is ``make synth-comp`` on commit ``22d7d99`` (37,385 cells,
+6,912 registers), which gave the same netlist as our last preview and the same
+placement.
 
 Cause
 -----
@@ -78,4 +79,4 @@ Not checked
 
 Hold, the clock tree and routing are not run. The accumulator macro has only
 the project's own model and a typical view, so paths through it are
-estimates. Runs 3 to 6 rest on RTL that was not yet committed.
+estimates. Runs 3 to 5 rest on RTL that was not yet committed.

@@ -83,6 +83,7 @@ outputs in the lower half (instead)    -14.6       -37         stage2 to m_out0_
 new partition views, one repair        -60.5       -110        core_rst_n to u_request_sync.stage2
 two repair rounds                      +26.4       0
 compositor run 6 views                 +16.6       0
+top netlist of 22d7d99 (9,609 cells)   +7.8        0
 =====================================  ==========  ==========  ======================================
 
 Paths to watch
