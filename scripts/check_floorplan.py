@@ -436,7 +436,8 @@ def check_comp(report, design, lefs, settings):
         pair = sorted((bbox(macro, lefs)[0], ORIENT_NAMES[macro["orient"]], name) for name, macro in macros.items()
                       if abs(bbox(macro, lefs)[0] + lefs[macro["master"]]["size"][0] - middle) < 20 or
                       abs(bbox(macro, lefs)[0] - middle) < 20)
-        report.check(len(pair) == 2 and pair[0][1] == "R0" and pair[1][1] == "MY",
+        report.check(len(pair) == 2 and pair[0][1] == "R0" and pair[1][1] == "MY" and
+                     all("lane%d" % lane in name for _, _, name in pair),
                      "lane %d macros back to back, the west one R0 and the east one MY (pins facing the lane's logic)" % lane)
         misplaced = []
         for pin, x in slice_x.items():
