@@ -27,7 +27,7 @@ export FLOW_HOME
 define layout_step
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p build/$(1)/place/logs
-	$(call layout_step_line,$(1),$(2),$(3),$(4),$(basename $(notdir $(4))))
+	$(call layout_step_line,$(1),$(2),$(3),$(4),$(basename $(notdir $(4)))) || { rm -f $@; exit 1; }
 endef
 
 # The command alone, with the log named by the fifth argument.
@@ -80,6 +80,9 @@ build/bkh_comp/place/bkh_comp_%.lib: build/bkh_comp/place/4_detail_place.odb flo
 
 .PHONY: views
 views: $(foreach level,bkh_slice bkh_comp,$(foreach corner,SS TT FF,build/$(level)/place/$(level)_$(corner).lib))
+
+# The middle stages stay for restarts.
+.SECONDARY: $(foreach level,bkh_slice bkh_comp bkh_top,$(foreach stage,1_floorplan 2_global_place 3_repair_design,build/$(level)/place/$(stage).odb))
 
 # TARGETS
 .PHONY: $(foreach l,$(LAYOUT_LEVELS),floorplan-$(l) gpl-$(l) place-$(l) check-floorplan-$(l)) check-floorplan
