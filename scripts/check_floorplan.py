@@ -131,8 +131,7 @@ def read_def(path):
 
 # CHECKS
 class Report:
-    def __init__(self, level):
-        self.level = level
+    def __init__(self):
         self.passed = 0
         self.failed = 0
 
@@ -254,13 +253,6 @@ def driver(design, lefs, net):
             master = design["components"][owner]["master"]
             if lefs[master]["pins"].get(pin) == "OUTPUT":
                 return (owner, pin)
-    return None
-
-
-def net_of(design, owner, pin):
-    for net, connections in design["nets"].items():
-        if (owner, pin) in connections:
-            return net
     return None
 
 
@@ -540,7 +532,7 @@ def main():
     if def_file is None:
         stages = sorted(glob.glob(os.path.join(ROOT, "build", level, "place", "[0-9]_*.def")))
         def_file = stages[-1] if stages else None
-    report = Report(level)
+    report = Report()
     if def_file is None or not os.path.exists(def_file):
         print("FAIL  no placed DEF for %s" % level)
         print("floorplan check %s: 0 passed, 1 failed" % level)
