@@ -70,6 +70,26 @@ project's root)::
     FAIL  u_line.g_macro\[0\].u_sram.u_macro is R0 on the west side, flush with the core edge
     floorplan check bkh_slice: 21 passed, 1 failed
 
+Stage checks on bad inputs
+--------------------------
+
+The global placement stage, which CI runs, stops on a constraint that matches
+nothing, an unconstrained endpoint, an illegal macro or an unconnected supply
+pin. We ran it once with a copy of the SDC that constrains a port the slice
+lacks, and once with a copy that leaves out the result link's output delays.
+Both runs exited 1::
+
+    check: constraint matches nothing: [WARNING STA-0366] port 'st_missing' not found.
+    Error: global_place.tcl, 44 global_place: 1 faults in constraints, macros or supplies
+
+    Warning: There are 53 unconstrained endpoints.
+    Error: global_place.tcl, 44 global_place: 53 faults in constraints, macros or supplies
+
+The supply check found a real fault in the first version of the flow: the scan
+flops, made after the grid was connected, had their VDD and VSS pins open
+(12,032 pins on a development netlist). Every stage now connects supplies
+before it saves.
+
 Not checked
 -----------
 
