@@ -17,9 +17,10 @@ SLICE_PLACED_DEF ?= build/bkh_slice/place/bkh_slice.gp.def
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 # SIGN-OFF GROUPS
+SIGNOFF_CORES ?= 8
 .PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
 signoff-bench:
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants || exit 1; done
 
 # The placed slice is judged on its DEF; the compositor and top on their synthesized netlists.
 early-bkh_slice: $(SLICE_PLACED_DEF)
