@@ -68,8 +68,19 @@ proc check_supplies {} {
   return $faults
 }
 
+proc check_grid {} {
+  set faults 0
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      puts "check: the $net grid has parts that do not reach its pins"
+      incr faults
+    }
+  }
+  return $faults
+}
+
 proc stop_on_faults {stage} {
-  set faults [expr {[check_constraints] + [check_macros] + [check_supplies]}]
+  set faults [expr {[check_constraints] + [check_macros] + [check_supplies] + [check_grid]}]
   if {$faults > 0} {
     error "$stage: $faults faults in constraints, macros or supplies"
   }
