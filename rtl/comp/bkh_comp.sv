@@ -61,12 +61,13 @@ module bkh_comp
   assign scan_out = '0;
 
   // LANES
-  // Lane s stands above slice s, so its distance to the east edge falls from about 400 um in lane 0 to
-  // the lane's own width in lane 3. Each lane gets one forward and one return slice per 120 um of it.
+  // Lane s stands above slice s, about 400, 290, 170 and 55 um from the east edge. The quotient register
+  // in the lane and the first credit register at the edge each start a hop, and the slices split the
+  // distance into hops of at most about 170 um, some 100 ps of buffered wire.
 
   bkh_comp_lane #(
-    .OUTPUT_SLICES (3),
-    .RETURN_SLICES (3)
+    .OUTPUT_SLICES (2),
+    .RETURN_SLICES (2)
   ) u_lane0 (
     .clk       (core_clk),
     .rst_n     (rst_n),
@@ -85,8 +86,8 @@ module bkh_comp
   );
 
   bkh_comp_lane #(
-    .OUTPUT_SLICES (2),
-    .RETURN_SLICES (2)
+    .OUTPUT_SLICES (1),
+    .RETURN_SLICES (1)
   ) u_lane1 (
     .clk       (core_clk),
     .rst_n     (rst_n),
@@ -105,8 +106,8 @@ module bkh_comp
   );
 
   bkh_comp_lane #(
-    .OUTPUT_SLICES (1),
-    .RETURN_SLICES (1)
+    .OUTPUT_SLICES (0),
+    .RETURN_SLICES (0)
   ) u_lane2 (
     .clk       (core_clk),
     .rst_n     (rst_n),
