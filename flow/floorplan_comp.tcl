@@ -48,10 +48,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # OUTPUT STAGES
 # Each lane's output buffer and output register see the ready of its east-edge
-# port in the same cycle, so they are held at the east end of the strip, from
-# lane 3's macros to the core edge. The forward and return slices stay free
-# and spread over the way from each lane.
-set stage_x [expr {[ord::dbu_to_microns [[[lindex $macros 6] getBBox] xMin]] - $macro_halo}]
+# port in the same cycle, so they are held in lane 3's part of the strip, at
+# its east end. The forward and return slices stay free and spread over the
+# way from each lane. A region that began at lane 3's macros packed the east
+# end so tightly that repair grew the cells by a fifth.
+set stage_x [expr {3 * ($slice_die_width + $partition_gap)}]
 set output_region [odb::dbRegion_create [block] output_stages]
 odb::dbBox_create $output_region [ord::microns_to_dbu $stage_x] [ord::microns_to_dbu $core_ly] \
   [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $core_uy]
