@@ -12,9 +12,9 @@ Runs 1 and 2 used netlists of the compositor RTL of commit ``eff051c`` and of
 the working tree just after it (quotient register added). Runs 3 to 5 used
 netlists that we synthesized with the project's synthesis script from the RTL
 in progress, with none to three output slices per lane, before it was
-committed. Run 6 is ``make synth-comp`` on commit ``22d7d99`` (37,385 cells,
-6,912 registers), which gave the same netlist as our last preview and the same
-placement.
+committed. Runs 6 and 7 are ``make synth-comp`` on commit ``22d7d99`` (37,385
+cells, 6,912 registers), which gave the same netlist as our last preview and
+the same placement.
 
 Cause
 -----
@@ -39,8 +39,8 @@ east.
 Fix
 ---
 
-``flow/floorplan_comp.tcl`` now makes a placement region from lane 3's macros
-to the east core edge and puts every lane's output stage in it, by query: all
+``flow/floorplan_comp.tcl`` now makes a placement region at the east end of
+the strip and puts every lane's output stage in it, by query: all
 registers under ``u_laneN.u_output`` but the forward slices and the credit
 return. The slices stay free and spread over the way from each lane. The swap
 to scan flops keeps the region's members. The region crowded the east end, so
@@ -55,12 +55,17 @@ run    change                             WNS (ps)    TNS (ps)    placed    core
 3      three to no slices a lane          -80.2       -42,857     51%       501.6 x 36.2
 4      output stages held east            -31.8       -5,429      54.6%     501.6 x 36.2
 5      growth 0.25                        -16.6       -813        51.0%     501.6 x 38.3
-6      ready only to enables (RTL),       -15.9       -42         52%       505.0 x 37.8
+6      ready only to enables (RTL),       -15.9       -42         51.6%     505.0 x 37.8
        two repair rounds
+7      region over all of lane 3          +1.1        0           50.1%     505.0 x 37.8
 =====  =================================  ==========  ==========  ========  ===========
 
 Run 6's worst path is ``out1_ready`` to ``u_lane1.u_output.out_data``, inside
-the region.
+the region, which began at lane 3's macros and packed the output stages into
+78 um at the east end. Run 7 lets the region start at the west edge of lane
+3's part of the strip (385 um). The output stages then spread under and
+beside lane 3's macros, repair grew the cells by 15% instead of 21%, and the
+compositor meets at placement.
 
 Scan
 ----

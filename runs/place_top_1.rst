@@ -84,6 +84,7 @@ new partition views, one repair        -60.5       -110        core_rst_n to u_r
 two repair rounds                      +26.4       0
 compositor run 6 views                 +16.6       0
 top netlist of 22d7d99 (9,609 cells)   +7.8        0
+compositor run 7 views                 +26.1       0
 =====================================  ==========  ==========  ======================================
 
 Paths to watch
