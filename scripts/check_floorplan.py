@@ -4,6 +4,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -516,9 +517,11 @@ def check_bumps(report, design, level):
 
 
 def check_routing_settings(report, settings, level):
-    expected = {"bkh_slice": "M6", "bkh_comp": "M6", "bkh_top": "M7"}[level]
+    with open(os.path.join(ROOT, "signoff", level + ".limits.toml"), "rb") as limits:
+        expected = tomllib.load(limits).get("routing", {}).get("top_layer")
     layer = settings.get("top_routing_layer(%s)" % level)
-    report.check(layer == expected, "flow routes %s up to %s (settings say %s)" % (level, expected, layer))
+    report.check(expected is not None and layer == expected,
+                 "flow routes %s up to %s, the limit's top layer %s" % (level, layer, expected))
     return layer or expected
 
 
