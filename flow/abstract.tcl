@@ -16,7 +16,7 @@ load_stage 4_detail_place
 # VIEWS FOR THE TOP
 # The placed partition stands in for the routed one until the full pass, so
 # the top's timing through these views is an estimate. Each corner's view is
-# written in a session of its own, so no corner's delays leak into another.
+# written by a run of its own, so no corner's delays leak into another.
 estimate_parasitics -placement
 if {$corner == "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

@@ -9,7 +9,7 @@ read_constraints
 # OUTLINE
 # Four slices stand in a row with the compositor strip above them. The die is
 # twice as wide as tall; the west and east channels take what the width leaves
-# and the height is shared between the south channel, the gap under the strip
+# and the height is split between the south channel, the gap under the strip
 # and the north channel.
 set slices [insts_of_master bkh_slice]
 set comps [insts_of_master bkh_comp]

@@ -23,7 +23,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings/libraries.tcl flow/settings/floor
 
 export FLOW_HOME
 
-# One step in a fresh session: $(call layout_step,LEVEL,NETLIST,SDC,SCRIPT)
+# One step in a fresh run of the router: $(call layout_step,LEVEL,NETLIST,SDC,SCRIPT)
 define layout_step
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p build/$(1)/place/logs

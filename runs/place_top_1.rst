@@ -15,7 +15,7 @@ Outline
 The floorplan script reads the partitions' sizes from their LEFs and derives
 the rest: the side channels take 11.23 um (the largest multiple of the pin
 step under 12 um), the die is twice as wide as tall, and the height left over
-by the slices and the strip is shared by the south channel, the gap under the
+by the slices and the strip is split between the south channel, the gap under the
 strip and the north channel, each under 12 um. Partition origins stay on the
 0.432 um step, so every partition pin lies on a track of the top.
 

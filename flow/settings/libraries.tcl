@@ -9,7 +9,7 @@ set lefs [list \
 
 # CORNER
 # The flow times at SS; the partitions' views for TT and FF are written in
-# sessions of their own with FLOW_CORNER set.
+# runs of their own with FLOW_CORNER set.
 set corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
