@@ -28,20 +28,28 @@ set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
 # scan chains, of which the last two are in the APB domain
+set chain_count [llength [get_ports {scan_in[*]}]]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 100} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
+set apb_scan_in {}
+set apb_scan_out {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain < $chain_count - 2} {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend apb_scan_in "scan_in\[$chain\]"
+        lappend apb_scan_out "scan_out\[$chain\]"
+    }
 }
 set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb -max 3000 [get_ports {scan_in[100] scan_in[101]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[100] scan_in[101]}]
-set_output_delay {*}$apb -max 3000 [get_ports {scan_out[100] scan_out[101]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[100] scan_out[101]}]
+set_input_delay {*}$apb -max 3000 [get_ports $apb_scan_in]
+set_input_delay {*}$apb -min 0 [get_ports $apb_scan_in]
+set_output_delay {*}$apb -max 3000 [get_ports $apb_scan_out]
+set_output_delay {*}$apb -min 0 [get_ports $apb_scan_out]
 
 # pixel input
 set pixel_in [get_ports {s_pix_tdata[*] s_pix_tvalid s_pix_tlast s_pix_tuser}]
