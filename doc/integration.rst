@@ -78,7 +78,7 @@ Power
 Scan
 ----
 
-- Full scan with 102 chains, each on its own ``scan_in`` and ``scan_out`` pin.
+- Full scan with 106 chains, each on its own ``scan_in`` and ``scan_out`` pin.
   No chain mixes clock domains or crosses a partition edge, and none is
   longer than 500 flops.
 - Shift at 100 MHz with ``scan_en`` high. The clock gates open on

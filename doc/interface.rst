@@ -35,8 +35,8 @@ port                                            dir   bits   clock   use
 ``apb_prdata``                                  out   32     apb
 ``apb_pready``, ``apb_pslverr``                 out   1      apb
 ``scan_en``                                     in    1              scan shift enable
-``scan_in``                                     in    102            one per chain
-``scan_out``                                    out   102            one per chain
+``scan_in``                                     in    106            one per chain
+``scan_out``                                    out   106            one per chain
 ==============================================  ====  =====  ======  ==================================
 
 Every port is registered inside the block. The timing budgets at the ports

@@ -665,10 +665,11 @@ Die
   top's own cells (open) with their taps.
 
 Scan chains
-  At most 500 flops per chain. The package declares 20 chains per slice, 12
-  in the compositor, 8 in the top's core domain and 2 in its APB domain, 102
-  pin pairs in all. Whether these keep every chain at or below 500 flops is
-  open until the flop counts of the first synthesis.
+  At most 500 flops per chain. The package declares 20 chains per slice, 16
+  in the compositor, 8 in the top's core domain and 2 in its APB domain, 106
+  pin pairs in all. With the first synthesis's flop counts (about 7,650 per
+  slice, 6,600 in the compositor) the longest chains hold about 390 and 420
+  flops.
 
 B0 margin
   The ECO may touch at most 5% of each level's standard cells. The count of

@@ -45,7 +45,7 @@ package bkh_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_SCAN_CHAINS = 20;
-  localparam int COMP_SCAN_CHAINS = 12;
+  localparam int COMP_SCAN_CHAINS = 16;
   localparam int TOP_CORE_SCAN_CHAINS = 8;
   localparam int TOP_APB_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = STRIPES * SLICE_SCAN_CHAINS + COMP_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_APB_SCAN_CHAINS;
