@@ -42,6 +42,12 @@ module bkh_top_classify
   end
 
   // Fifteen thresholds at most, so the sum fits the four-bit bin
-  assign bin = octet_count[0] + octet_count[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bin <= '0;
+    end else begin
+      bin <= octet_count[0] + octet_count[1];
+    end
+  end
 
 endmodule

@@ -28,8 +28,8 @@ module bkh_top_front
   output logic [STRIPES-1:0]                    st_last
 );
 
-  // Four entries cover the four cycles from issue to a returned credit
-  localparam int LINK_ENTRIES = 4;
+  // Five entries cover the five cycles from issue to a returned credit
+  localparam int LINK_ENTRIES = 5;
 
   logic                   item_valid;
   logic                   item_setting;

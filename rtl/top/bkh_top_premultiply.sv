@@ -25,7 +25,14 @@ module bkh_top_premultiply
   // DIVIDE BY 255
   // With t = C*m + 128, floor((C*m + 127) / 255) equals (t + t/256 + t/65536) / 256,
   // truncating each term. This holds for every 10-bit color and 8-bit matte, and
-  // the sum stays below 2^18.
-  assign result = PIXEL_BITS'((biased + PRODUCT_BITS'(biased[PRODUCT_BITS-1:8]) + PRODUCT_BITS'(biased[PRODUCT_BITS-1:16])) >> 8);
+  // the sum stays below 2^18. The sum is registered on its own, because synthesis
+  // maps the three-operand add to a ripple of about ten full adders.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= PIXEL_BITS'((biased + PRODUCT_BITS'(biased[PRODUCT_BITS-1:8]) + PRODUCT_BITS'(biased[PRODUCT_BITS-1:16])) >> 8);
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Record pipeline: classifies and premultiplies pixels and forms settings words, two cycles after issue.
+// Record pipeline: classifies and premultiplies pixels and forms settings words, three cycles after issue.
 module bkh_top_record
   import bkh_pkg::*;
 (
@@ -29,39 +29,39 @@ module bkh_top_record
   output logic [RECORD_BITS-1:0]                record_data
 );
 
-  logic                   valid_delay;
-  logic                   setting_delay;
-  logic                   pixel_delay;
-  logic [4:0]             index_delay;
-  logic [STRIPES-1:0]     dest_delay;
-  logic [STRIPES-1:0]     last_delay;
-  logic [MATTE_BITS-1:0]  matte_delay;
-  logic [BIN_BITS-1:0]    bin;
-  logic [PIXEL_BITS-1:0]  red;
-  logic [PIXEL_BITS-1:0]  green;
-  logic [PIXEL_BITS-1:0]  blue;
-  logic [BIN_BITS-1:0]    word_bin;
-  logic [RECORD_BITS-1:0] setting_word;
-  logic [RECORD_BITS-1:0] pixel_record;
+  logic [1:0]                    valid_delay;
+  logic [1:0]                    setting_delay;
+  logic [1:0]                    pixel_delay;
+  logic [1:0][4:0]               index_delay;
+  logic [1:0][STRIPES-1:0]       dest_delay;
+  logic [1:0][STRIPES-1:0]       last_delay;
+  logic [1:0][MATTE_BITS-1:0]    matte_delay;
+  logic [BIN_BITS-1:0]           bin;
+  logic [PIXEL_BITS-1:0]         red;
+  logic [PIXEL_BITS-1:0]         green;
+  logic [PIXEL_BITS-1:0]         blue;
+  logic [BIN_BITS-1:0]           word_bin;
+  logic [RECORD_BITS-1:0]        setting_word;
+  logic [RECORD_BITS-1:0]        pixel_record;
 
-  // FIRST STAGE
+  // FIRST AND SECOND STAGES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_delay <= 1'b0;
-      setting_delay <= 1'b0;
-      pixel_delay <= 1'b0;
+      valid_delay <= '0;
+      setting_delay <= '0;
+      pixel_delay <= '0;
       index_delay <= '0;
       dest_delay <= '0;
       last_delay <= '0;
       matte_delay <= '0;
     end else begin
-      valid_delay <= item_valid;
-      setting_delay <= item_setting;
-      pixel_delay <= item_pixel;
-      index_delay <= item_index;
-      dest_delay <= item_dest;
-      last_delay <= item_last;
-      matte_delay <= pixel[47:40];
+      valid_delay <= {valid_delay[0], item_valid};
+      setting_delay <= {setting_delay[0], item_setting};
+      pixel_delay <= {pixel_delay[0], item_pixel};
+      index_delay <= {index_delay[0], item_index};
+      dest_delay <= {dest_delay[0], item_dest};
+      last_delay <= {last_delay[0], item_last};
+      matte_delay <= {matte_delay[0], pixel[47:40]};
     end
   end
 
@@ -101,11 +101,11 @@ module bkh_top_record
   // Word 0 holds the frame size and word 1 + b the disc of bin b. The active set
   // cannot change while settings words are in this pipeline, because it only
   // changes between frames.
-  assign word_bin = index_delay[BIN_BITS-1:0] - 1'b1;
+  assign word_bin = index_delay[1][BIN_BITS-1:0] - 1'b1;
 
   always_comb begin
     setting_word = '0;
-    if (index_delay == '0) begin
+    if (index_delay[1] == '0) begin
       setting_word[10:0] = width;
       setting_word[21:11] = height;
     end else begin
@@ -114,9 +114,9 @@ module bkh_top_record
     end
   end
 
-  assign pixel_record = {bin, matte_delay, blue, green, red};
+  assign pixel_record = {bin, matte_delay[1], blue, green, red};
 
-  // SECOND STAGE
+  // THIRD STAGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
@@ -125,13 +125,13 @@ module bkh_top_record
       record_last <= '0;
       record_data <= '0;
     end else begin
-      record_valid <= valid_delay;
-      record_setting <= setting_delay;
-      record_dest <= dest_delay;
-      record_last <= last_delay;
-      if (setting_delay) begin
+      record_valid <= valid_delay[1];
+      record_setting <= setting_delay[1];
+      record_dest <= dest_delay[1];
+      record_last <= last_delay[1];
+      if (setting_delay[1]) begin
         record_data <= setting_word;
-      end else if (pixel_delay) begin
+      end else if (pixel_delay[1]) begin
         record_data <= pixel_record;
       end else begin
         record_data <= '0;
