@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS in ``func``;
+placement figures use ideal clocks and placement parasitics, so they are
+estimates. The accumulator macro has the project's own model and a typical
+view only, and the line buffer macro a typical view only, so every figure
+through a macro is an estimate. The record of each run gives its paths,
+cause and fix.
+
+=========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
+record                     level      commit     stage reached    WNS (ps)   TNS (ps)    hold    overflow  DRC    area
+=========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
+``synth_first``            slice      aad5f8d    synthesis        -70.5      n/a         n/r     n/r       n/r    23,211 cells
+``synth_first``            comp       aad5f8d    synthesis        -61.2      n/a         n/r     n/r       n/r    35,927 cells
+``synth_first``            top        aad5f8d    synthesis        -34.8      n/a         n/r     n/r       n/r    9,602 cells
+``place_slice_1`` run 1    slice      75ca865    detail place     +53.5      0           n/r     n/r       n/r    47.7% placed
+``place_slice_1`` run 3    slice      2ac08f5    detail place     +31.9      0           n/r     n/r       n/r    46.6% placed
+``place_comp_1`` run 1     comp       eff051c    detail place     -107.4     -45,222     n/r     n/r       n/r    52.5% placed
+``place_comp_1`` run 7     comp       22d7d99    detail place     +1.1       0           n/r     n/r       n/r    50.1% placed
+``place_top_1`` first      top        3846942    detail place     -221.9     n/a         n/r     n/r       n/r    526 x 263 um
+``place_top_1`` last       top        3846942    detail place     +26.1      0           n/r     n/r       n/r    530 x 265 um
+=========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
+
+``n/r`` is a figure that the stage does not report, ``n/a`` one that the
+record does not give. Synthesis slack is the unrepaired figure with ideal
+clocks and no wires.
