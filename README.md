@@ -35,7 +35,7 @@ floorplan and scan check. Other targets: `make bench` (all testbench runs),
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| row time, 1,024 columns, 16 bins | at most 4,192 cycles | 4,192 | testbench `test=workload`, signoff bench at 4bd99ee |
+| row time, 1,024 columns, 16 bins | at most 4,192 cycles | 4,192 | testbench `test=workload`, 7a17ae2 |
 | slice cells (estimate) | about 23,000 | 23,211 | `runs/synth_first.rst`, aad5f8d |
 | compositor cells (estimate) | about 20,000 | 35,927 | `runs/synth_first.rst`, aad5f8d |
 | top cells (estimate) | about 8,000 | 9,602 | `runs/synth_first.rst`, aad5f8d |
