@@ -54,6 +54,8 @@ module bkh_top
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_APB_SCAN_CHAINS;
 
   logic                                  core_reset_n;
+  logic                                  west_reset_n;
+  logic                                  east_reset_n;
   logic                                  apb_reset_n;
 
   // INPUT BUFFER
@@ -119,10 +121,26 @@ module bkh_top
     .rst_n     (apb_reset_n)
   );
 
+  // PORT HANDSHAKE RESETS
+  // The handshake gates at each edge take a synchronizer of their own, so that the pin's fall reaches
+  // them without passing the core reset tree. Should one synchronizer see the release an edge before
+  // the other, the port's valid or ready is still held low by the synchronous reset behind it.
+  bkh_reset_sync u_west_reset_sync (
+    .clk       (core_clk),
+    .rst_pin_n (core_rst_n),
+    .rst_n     (west_reset_n)
+  );
+
+  bkh_reset_sync u_east_reset_sync (
+    .clk       (core_clk),
+    .rst_pin_n (core_rst_n),
+    .rst_n     (east_reset_n)
+  );
+
   // PIXEL INPUT
   // tlast and tuser do not segment the stream, so they are not stored.
   // Ready also follows the asynchronously asserted reset, so no transfer completes after core_rst_n falls.
-  assign s_pix_tready = pixel_in_ready & configured & core_reset_n;
+  assign s_pix_tready = pixel_in_ready & configured & west_reset_n;
 
   bkh_top_skid #(
     .WIDTH (48)
@@ -356,10 +374,10 @@ module bkh_top
   end
 
   // Valid also follows the asynchronously asserted reset, so no transfer completes after core_rst_n falls
-  assign m_out0_tvalid = port_valid[0] & core_reset_n;
-  assign m_out1_tvalid = port_valid[1] & core_reset_n;
-  assign m_out2_tvalid = port_valid[2] & core_reset_n;
-  assign m_out3_tvalid = port_valid[3] & core_reset_n;
+  assign m_out0_tvalid = port_valid[0] & east_reset_n;
+  assign m_out1_tvalid = port_valid[1] & east_reset_n;
+  assign m_out2_tvalid = port_valid[2] & east_reset_n;
+  assign m_out3_tvalid = port_valid[3] & east_reset_n;
   assign m_out0_tdata = port_data[0];
   assign m_out1_tdata = port_data[1];
   assign m_out2_tdata = port_data[2];

@@ -176,6 +176,14 @@ module top_unit_tb;
     end
   end
 
+  // PORTS IN RESET
+  // Values from before each edge: no port may offer a handshake while the core logic is in reset.
+  always @(posedge core_clk) begin
+    if (!u_dut.core_reset_n && (s_pix_tready || m_tvalid != '0)) begin
+      fail("s_pix_tready or m_out_tvalid high while the core logic is in reset");
+    end
+  end
+
   // APB
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output bit error, output int waits);
@@ -736,6 +744,81 @@ module top_unit_tb;
     run_frame(set);
   endtask
 
+  // A metastable release can let the port synchronizers and the core synchronizer release an edge
+  // apart. Holding the first stage of one side for one more edge makes each order happen.
+  task automatic test_port_release_order();
+    Settings set;
+    logic [47:0] pixels [$];
+    int waited;
+    for (int port_first = 0; port_first < 2; port_first++) begin
+      $display("%t test: core reset with the %0s synchronizer released an edge later", $time,
+               port_first ? "core" : "port");
+      set = new();
+      set.randomize_set(20, 3);
+      commit_set(set);
+      make_pixels(set, pixels);
+      out_ready_percent = 0;
+      fork
+        send_pixels(pixels);
+        begin
+          repeat ($urandom_range(40, 80)) @(posedge core_clk);
+        end
+      join_any
+      disable fork;
+      if (m_tvalid == '0) begin
+        fail("no output held a word when the core reset fell");
+      end
+
+      // A pixel stays offered through the reset and its release
+      s_pix_tvalid = 1'b1;
+      #($urandom_range(CORE_PERIOD - 1));
+      core_rst_n = 1'b0;
+      #1;
+      if (s_pix_tready !== 1'b0 || m_tvalid !== 4'b0) begin
+        fail("s_pix_tready or m_out_tvalid still high after core_rst_n fell");
+      end
+      repeat (8) @(posedge core_clk);
+      #100;
+      if (port_first) begin
+        force u_dut.u_core_reset_sync.stage1 = 1'b0;
+      end else begin
+        force u_dut.u_west_reset_sync.stage1 = 1'b0;
+        force u_dut.u_east_reset_sync.stage1 = 1'b0;
+      end
+      core_rst_n = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        sent[s].delete();
+      end
+      clear_links();
+      repeat (2) @(posedge core_clk);
+      #100;
+      if ({u_dut.west_reset_n, u_dut.east_reset_n, u_dut.core_reset_n} !== (port_first ? 3'b110 : 3'b001)) begin
+        fail("the synchronizers did not release in the order under test");
+      end
+      release u_dut.u_core_reset_sync.stage1;
+      release u_dut.u_west_reset_sync.stage1;
+      release u_dut.u_east_reset_sync.stage1;
+      repeat (4) @(posedge core_clk);
+      #100;
+      if (u_dut.core_reset_n !== 1'b1 || u_dut.west_reset_n !== 1'b1 || u_dut.east_reset_n !== 1'b1) begin
+        fail("a core reset synchronizer has not released");
+      end
+      s_pix_tvalid = 1'b0;
+      out_ready_percent = 60;
+
+      waited = 0;
+      while (!s_pix_tready && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!s_pix_tready) begin
+        fail("the committed set was not sent again after a core reset");
+      end
+      wait_commit_done();
+      run_frame(set);
+    end
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -783,6 +866,7 @@ module top_unit_tb;
       fail("no APB reset fell inside the confirmation window");
     end
     test_both_resets();
+    test_port_release_order();
 
     for (int s = 0; s < 4; s++) begin
       if (delivered[s] < 1000) begin
