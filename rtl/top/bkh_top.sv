@@ -49,9 +49,15 @@ module bkh_top
 );
 
   // SCAN CHAIN SPLIT
+  // Slices, compositor, then the top's core chains, with its APB chains as the last bits
   localparam int COMP_SCAN_FIRST = STRIPES * SLICE_SCAN_CHAINS;
-  localparam int TOP_SCAN_FIRST = COMP_SCAN_FIRST + COMP_SCAN_CHAINS;
-  localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_APB_SCAN_CHAINS;
+  localparam int TOP_CORE_SCAN_FIRST = COMP_SCAN_FIRST + COMP_SCAN_CHAINS;
+  localparam int TOP_APB_SCAN_FIRST = TOP_CORE_SCAN_FIRST + TOP_CORE_SCAN_CHAINS;
+
+  // The flow and the shift constraints take the last scan bits as the APB chains
+  if (TOP_APB_SCAN_FIRST + TOP_APB_SCAN_CHAINS != SCAN_CHAINS) begin : g_scan_split_check
+    $fatal(1, "scan chains: %0d in the package, %0d in the split", SCAN_CHAINS, TOP_APB_SCAN_FIRST + TOP_APB_SCAN_CHAINS);
+  end
 
   logic                                  core_reset_n;
   logic                                  west_reset_n;
@@ -393,6 +399,7 @@ module bkh_top
 
   // TOP SCAN CHAINS
   // The core and APB chains of the top are stitched after placement
-  assign scan_out[TOP_SCAN_FIRST +: TOP_SCAN_CHAINS] = '0;
+  assign scan_out[TOP_CORE_SCAN_FIRST +: TOP_CORE_SCAN_CHAINS] = '0;
+  assign scan_out[TOP_APB_SCAN_FIRST +: TOP_APB_SCAN_CHAINS] = '0;
 
 endmodule
