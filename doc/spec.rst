@@ -222,9 +222,9 @@ window and the eighth takes the row being written. Slot ``i`` lives in macro ``i
 each slot uses its own half of the macro's 256 words, so two slots of 88
 words fit.
 
-We give each window row a prefetch buffer of three words. A read in flight
-counts as an occupied entry, and the word in use stays counted until its
-last record has entered the window.
+Each slot has a prefetch buffer of three words, which feeds the window row
+that the slot holds. A read in flight counts as an occupied entry, and the
+word in use stays counted until its last record has entered the window.
 
 - A buffer requests a read whenever it has a free entry.
 - Each macro grants one read per cycle. When both of its slots request, the
@@ -232,8 +232,8 @@ last record has entered the window.
 - A write of the packer takes a cycle in which neither slot of that macro
   requests. It never displaces a read, and the packer holds its words until
   then.
-- A buffer fetches ahead for the next sweep from the slot that the next
-  sweep's row uses, so a change of bin or of output row costs no cycle.
+- A buffer fetches ahead for the next sweep that uses its slot, so a
+  change of bin or of output row costs no cycle.
 
 Sweep arithmetic
   A read granted in cycle ``g`` gives macro output in ``g + 1`` and the word
@@ -265,9 +265,8 @@ Slot turnover
   frame needs four, so eight slots let frames follow without a gap.
 
 Third word
-  The third entry adds 126 flops to each of the seven window rows, 882 per
-  slice, and the first synthesis must include them before the outline is
-  fixed.
+  The third entry adds 126 flops to each of the eight slot buffers, 1,008
+  per slice, and the first synthesis includes them.
 
 Window height
 -------------
@@ -288,8 +287,8 @@ rows   overlap  sweep at SW 256  row at 16 bins      largest RADIUS
 
 Nine rows are not used. A row then takes 4,224 cycles, over the 4,192 limit,
 the buffer needs ten slots and a fifth macro per slice, and the 3-bit radius
-cannot use the extra rows. We choose between 5 and 7 after the first
-synthesis. At 5 rows the slice keeps eight slots in four macros, so the
+cannot use the extra rows. The first synthesis kept seven, as set out
+under Sizes. At 5 rows the slice keeps eight slots in four macros, so the
 floorplan and the count of 24 macros do not change. The two spare slots let
 the input run one row further ahead.
 
@@ -388,7 +387,11 @@ its row arrived. No accumulator word is read into a result before it was
 written, because the first sweep of a row takes the stored word as zero.
 
 ``s_pix_tready`` and ``m_out<s>_tvalid`` are forced low from the moment
-``core_rst_n`` falls, through the asynchronous assertion of the synchronizer.
+``core_rst_n`` falls, through the asynchronous assertion of two
+synchronizers of their own, one at the west edge and one at the east edge.
+The path then does not pass the core reset tree. Should one of them see the
+release an edge before the core logic, the port stays low through the
+synchronous reset behind it.
 ``apb_pready`` stays low while the APB domain is in reset.
 
 Minimum length
@@ -501,46 +504,113 @@ both, shift    10 ns      scan shift with ``scan_en`` high
 Floorplan
 ---------
 
-The figures in this section are the first estimates. Outlines are fixed
-from the first synthesis as set out under Sizes.
+The outlines come from the first synthesis and placement of every level, as
+derived under Sizes. Each figure names the placement record that gave it.
+Placement ran with ideal clocks and typical-only SRAM views, so its timing
+figures are estimates.
 
 Die and channels
-  - Rectangular, twice as wide as tall, about 480 x 240 um.
-  - The four slices stand in a row, each about 110 x 185 um, all R0 with one
-    LEF, 6 um apart. Slice ``s`` holds stripe ``s``.
-  - The compositor is a strip above them, about 458 x 26 um, with lane ``s``
-    directly above slice ``s``.
-  - Channels between partitions and from partitions to the die edge are at
-    most 12 um. Across the die, ``4 * 110 + 3 * 6 = 458`` um leaves 11 um for
-    each of the west and east channels. Up the die, 12 um south, 185 um of
-    slices, 6 um, 26 um of compositor and 11 um north make 240 um.
+  - 529.63 x 264.82 um, twice as wide as tall (top placement 1, last run).
+  - The four slices, each 122.26 x 194.94 um, stand in a row, all R0 with
+    one LEF, 6.05 um apart. Slice ``s`` holds stripe ``s``.
+  - The compositor is a strip of 507.17 x 39.96 um above them, with lane
+    ``s`` directly above slice ``s``.
+  - Every channel is under 12 um:
+
+    ==================  ========
+    channel             width
+    ==================  ========
+    west and east       11.23 um
+    south               11.90 um
+    between slices      6.05 um
+    under the strip     6.28 um
+    north               11.74 um
+    ==================  ========
+
+  - Across the die, ``4 * 122.26 + 3 * 6.05 = 507.17`` um of partitions and
+    two side channels make 529.63 um. A side channel is the largest
+    multiple of the 0.432 um pin step under 12 um. Every partition origin
+    stays on that step, so each partition pin lies on a track of the top.
+  - Up the die, ``11.90 + 194.94 + 6.28 + 39.96 + 11.74 = 264.82`` um, half
+    the width.
   - Rows in the channels beside partitions are too short for the tap
     command, so a script puts a tap in every short row segment.
 
+Pins
+  - Pixel input pins and ``core_clk`` sit on the lower half of the west
+    edge, the APB pins with ``apb_clk`` and ``apb_rst_n`` on the upper half.
+  - ``m_out*`` pins sit on the lower half of the east edge.
+  - ``core_rst_n`` enters in the middle of the south edge. Through the
+    asynchronous clear of the reset synchronizers it forces
+    ``s_pix_tready`` on the west edge and all four ``m_out<s>_tvalid`` on
+    the east edge low, within the 888 ps bound less the 445 ps output
+    budget. One pin has to reach both edges, so it stands halfway between
+    them.
+  - Scan pins are on the south edge, under the partitions whose chains they
+    feed.
+
+  Top placement 1 shows why. With ``core_rst_n`` among the pixel pins, the
+  path to ``m_out2_tvalid`` missed by 222 ps. In the middle of the south
+  edge the worst path missed by 62 ps. Keeping ``m_out*`` in the lower half
+  of the east edge brings the output registers and their reset gates down
+  towards the synchronizer, and the top then placed at -15 ps, and at
+  +26 ps after two rounds of setup repair. The handshake gates at each edge
+  have since taken a synchronizer of their own (commit ``db63d01``), which
+  shortens this path and is not placed yet.
+
 Top channels
-  - West: front end, APB registers and the configuration copy. Pixel input
-    pins sit on the lower half of the west edge, APB pins on the upper half.
+  - West: front end, APB registers and the configuration copy.
   - South: the four stripe buses, running east under the slices, which take
     them on their south edge. At its west end the channel carries 4 x 46
     wires (42 data, valid, setting, last and ready per link), against about
-    430 horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) in 12 um.
-  - East: the four output skid buffers. ``m_out*`` pins sit on the east edge.
+    430 horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) in
+    11.90 um.
+  - East: the four output skid buffers.
   - Between slices: clock, reset and scan to the compositor.
 
 Slice
   - Two ``fakeram_256x128`` (16.72 x 84.0 um) stack in a column on each
-    side, 168 um of the 185 um height.
+    side, flush with the core edges, 168 um of the 192.78 um core height.
   - The west column is MY and the east column R0. The macro pins are on its
-    west edge in R0, so all pins face the logic in the middle, about 60 um
+    west edge in R0, so all pins face the logic in the middle, about 87 um
     wide.
   - Stripe pins are on the south edge, result pins on the north edge, the
     clock pin in the middle of the south edge, so data flows upward.
 
 Compositor
-  - Each lane has its two ``fakeram7_128x64`` (16.72 x 21.6 um) side by side,
-    pins facing the lane's logic.
+  - Each lane's two ``fakeram7_128x64`` (16.72 x 21.6 um) stand back to back
+    in the middle of the lane against the north edge. The even one is R0
+    with its pins to the west, the odd one MY, so each faces the lane's
+    logic on its side.
   - Result pins on the south edge line up with each slice's result pins.
-  - Each lane's output is carried to the east edge through register slices.
+  - Each lane carries its final pixels to an output buffer at the east edge
+    through forward register slices, and the buffer's credits return
+    through as many slices. The quotient register in the lane and the first
+    credit register at the edge each start a hop, and the slices cut the way
+    into hops of at most about 170 um (some 100 ps of buffered wire). The
+    buffer holds 12 entries and one more per forward and return slice, which
+    covers the lane's credit loop, so a lane keeps one final pixel per
+    cycle. The counts are set in the compositor RTL:
+
+    ====  ================  ===========================  ==============
+    lane  way to east edge  forward and return slices    buffer entries
+    ====  ================  ===========================  ==============
+    0     about 400 um      2 and 2                      16
+    1     about 290 um      1 and 1                      14
+    2     about 170 um      0 and 0                      12
+    3     about 55 um       0 and 0                      12
+    ====  ================  ===========================  ==============
+
+  - A placement region holds every lane's output stage at the east end of
+    the strip, from the west edge of lane 3's part (385 um) to the east
+    edge. The output stage is every register of the lane's output buffer
+    and output register, and not its forward or return slices, which spread
+    over the way from the lane. ``out<s>_ready`` arrives with 461 ps of the
+    period spent. Without the region the placer kept lane 0's buffer in the
+    lane, 400 um from its ready pin, and the path missed by 107 ps. With it
+    the compositor placed at +1.1 ps (compositor placement 1, run 7). That
+    run had three, two, one and no slices per lane. The present counts,
+    297 registers fewer, are not placed yet.
 
 Routing layers
   - Partitions route on M1 to M6 and bring power up on M6.
@@ -635,43 +705,112 @@ Inside a slice
 Sizes
 -----
 
-The area figures wait for the first synthesis. Every entry marked open is
-filled from that run and its record, and nothing in this section is
-estimated beyond the plan's cell counts.
+Cell counts
+  The first synthesis (commit ``aad5f8d``, first synthesis record) against
+  the plan. Counts include the macros and every buffer and inverter. The
+  last column is the netlist of the last recorded placement.
 
-=====================  ============  ==============  ============  ==========
-level                  cells, plan   cells, synth    macro area    outline
-=====================  ============  ==============  ============  ==========
-``bkh_slice``          23,000        open            5,618 um2     open
-``bkh_comp``           20,000        open            2,889 um2     open
-``bkh_top`` own        8,000         open            none          open
-=====================  ============  ==============  ============  ==========
+  ===============  ===========  ============  =========  ==========  ================
+  level            cells, plan  cells, synth  registers  difference  placed netlist
+  ===============  ===========  ============  =========  ==========  ================
+  ``bkh_slice``    23,000       23,211        7,642      +1%         23,884 cells
+  ``bkh_comp``     20,000       35,927        6,460      +80%        37,385 cells
+  ``bkh_top`` own  8,000        9,602         3,317      +20%        9,609 cells
+  ===============  ===========  ============  =========  ==========  ================
 
-Macro areas are from the kit's views: four ``fakeram_256x128`` of 16.72 x
-84.0 um in a slice and eight ``fakeram7_128x64`` of 16.72 x 21.6 um in the
-compositor.
+  - The slice meets its estimate. The reciprocal product over two stages
+    (commit ``c970d23``) later added 673 cells.
+  - The compositor's final pixel divides each of its three color channels
+    exactly by the running coverage, a 16-bit restoring division to 10
+    quotient bits at one pixel per cycle. That is 30 subtract steps of 17
+    bits in each lane, 120 in the compositor, and the plan's estimate did
+    not hold them. The quotient register and the output slices and buffers
+    to the east edge took the registers from 6,460 to 6,912 (commit ``22d7d99``, three, two, one and
+    no slices). The present counts of two, one, none and none are 297
+    registers and 457 cells fewer by the compositor's own synthesis, not yet
+    in a recorded run. The count stays inside the locked bound of 40,000.
+  - The top holds four settings sets of 476 bits each, the shadow set in
+    the APB domain and the staging, pending and active sets in the core
+    domain. Their 1,904 flops are more than half of the top's 3,317
+    registers, and the staging set came only with the second review. The
+    third record stage and longer link buffers of the front end (commit
+    ``027de31``) add 238 registers that no recorded synthesis holds yet.
+
+Window height
+  We synthesized the slice at five and seven window rows (commit
+  ``16fbf3d``, RVT and LVT cells, first synthesis record):
+
+  ============  ======  =========  ============
+  window rows   cells   registers  against plan
+  ============  ======  =========  ============
+  7             23,423  7,642      +2%
+  5             20,076  6,616      -13%
+  ============  ======  =========  ============
+
+  Seven rows come nearest the estimate and keep the largest radius of 3.5
+  pixels, so ``WINDOW_ROWS`` stays at 7.
 
 Outline of a partition
-  ``core area = (standard cell area + macro area) / utilization``, with the
-  standard cell area taken after the scan flop swap and with taps, tree and
-  repair buffers, as the first full pass measures its growth from
-  synthesis. Utilization is 48% in a slice and 54% in the compositor, judged
-  on the final routed database. The slice's height is held at 185 um by its
-  two stacked macros, so its width follows from the area.
+  ``core area = (A * (1 + g) + taps + macros) / U``. ``A`` is the standard
+  cell area after the scan flop swap, ``g`` the growth from the scan
+  netlist to the routed database and ``U`` the utilization target, judged
+  on the routed database. Macro areas are from the kit's views.
+
+  ==============  ========  ====  ====  =========  ================  ================  =========
+  level           A (um2)   g     U     macros     core (um)         die (um)          placed
+  ==============  ========  ====  ====  =========  ================  ================  =========
+  ``bkh_slice``   4,634     0.15  48%   5,618 um2  120.10 x 192.78   122.26 x 194.94   46.6%
+  ``bkh_comp``    5,811     0.25  54%   2,889 um2  505.01 x 37.80    507.17 x 39.96    50.1%
+  ==============  ========  ====  ====  =========  ================  ================  =========
+
+  - ``A`` is from the netlists of commits ``2ac08f5`` (slice) and
+    ``22d7d99`` (compositor), and the die adds a margin of 1.08 um on
+    each side. The last column is from slice placement 1, run 3, and
+    compositor placement 1, run 7.
+  - Growth. Placement alone added 140 um2 of taps and about 9% of repair to
+    the slice (slice placement 1, run 1), and the clock tree and hold
+    buffers come on top, so ``g`` is 0.15. The compositor's output stages
+    crowd the east end, and placement added 21%, then 15% with the wider
+    region (compositor placement 1, runs 5 and 7), so ``g`` is 0.25.
+  - Slice height. The core is 192.78 um tall and its width follows from the
+    area. The first slice outline of 121 x 187 um made the die 526 um wide,
+    and half of that left 31 um for the three channels under, between and
+    over the partitions, so the north channel came to 12.7 um. The taller,
+    narrower slice leaves ``264.82 - 194.94 - 39.96 = 29.92`` um for them.
+  - Compositor. Its width is that of the row of slices, and its height
+    follows from the area, rounded up to a pair of rows.
+  - Margins. The placed slice leaves 1.4 points of its 48% for the clock
+    tree and hold buffers, the compositor 3.9 points of its 54%.
 
 Die
   The slice widths, the compositor height and the channel widths set the
-  die, which stays twice as wide as tall. The channels must also hold the
-  top's own cells (open) with their taps.
+  die, as derived under Floorplan. The channels take about 24,700 um2 of
+  the die, against 1,590 um2 of the top's own synthesized cells.
 
 Scan chains
-  At most 500 flops per chain. The package declares 20 chains per slice, 16
-  in the compositor, 8 in the top's core domain and 2 in its APB domain, 106
-  pin pairs in all. With the first synthesis's flop counts (about 7,650 per
-  slice, 6,600 in the compositor) the longest chains hold about 390 and 420
-  flops.
+  At most 500 flops per chain. The package declares 20 chains per slice,
+  16 in the compositor, 8 in the top's core domain and 2 in its APB domain,
+  106 pin pairs in all.
+
+  =================  ======  ======  ==========================================
+  level              chains  flops   longest chain
+  =================  ======  ======  ==========================================
+  ``bkh_slice``      20      7,788   390 (slice placement 1, run 3)
+  ``bkh_comp``       16      6,912   432, derived, not yet stitched
+  ``bkh_top`` core   8       2,860   357 or 358 each (top placement 1)
+  ``bkh_top`` APB    2       512     256 each (top placement 1)
+  =================  ======  ======  ==========================================
+
+  The compositor's placed runs had 12 chains, with 576 flops on the
+  longest, so it now has 16.
 
 B0 margin
   The ECO may touch at most 5% of each level's standard cells. The count of
   cells the ECO would touch at the B0 figures is open until the levels are
-  placed.
+  timed with a clock tree.
+
+Estimates
+  Areas and cell counts are exact for their netlists. Every timing figure
+  of a path through a macro rests on the typical-only view of the line
+  buffer macro or on the project's own model of the accumulator macro, and
+  is an estimate.
