@@ -20,10 +20,24 @@ Hand-off views
 Placement and routing
 ---------------------
 
-- Outline twice as wide as tall, about 480 x 240 um as first estimated. The
-  final figure comes from the first full pass.
-- Pixel input pins on the lower half of the west edge, APB pins on the
-  upper half, output pins on the east edge.
+- Outline 529.63 x 264.82 um, twice as wide as tall, from the first
+  placement of the top. It may still change until RTL freeze.
+- Pins:
+
+  ========================================  ==========================
+  pins                                      place
+  ========================================  ==========================
+  ``s_pix_*``, ``core_clk``                 west edge, lower half
+  ``apb_p*``, ``apb_clk``, ``apb_rst_n``    west edge, upper half
+  ``m_out0_*`` to ``m_out3_*``              east edge, lower half
+  ``core_rst_n``                            middle of the south edge
+  ``scan_en``, ``scan_in``, ``scan_out``    south edge
+  ========================================  ==========================
+
+- ``core_rst_n`` stands in the middle of the south edge because it forces
+  ``s_pix_tready`` on the west edge and every ``m_out<s>_tvalid`` on the
+  east edge low within one core period. The chip should bring it in from
+  the south.
 - The block routes on M1 to M7. Every third M7 track is left free across
   the whole block for the ISP frame buses, and the chip may route them there
   north to south.
@@ -78,9 +92,14 @@ Power
 Scan
 ----
 
-- Full scan with 106 chains, each on its own ``scan_in`` and ``scan_out`` pin.
-  No chain mixes clock domains or crosses a partition edge, and none is
-  longer than 500 flops.
+- Full scan with 106 chains, each on its own ``scan_in`` and ``scan_out``
+  pin on the south edge. Chains 0 to 79 are the slices' (20 each), 80 to 95
+  the compositor's, 96 to 103 the top's core domain and 104 and 105 its APB
+  domain.
+- No chain mixes clock domains or crosses a partition edge, and none is
+  longer than 500 flops. The longest placed chains hold 390 flops in a
+  slice and 358 in the top. The compositor's 16 chains are not stitched
+  yet and come to about 430 flops each by count.
 - Shift at 100 MHz with ``scan_en`` high. The clock gates open on
   ``scan_en``. Reset synchronizers are not on the chains.
 
