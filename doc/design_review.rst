@@ -2,22 +2,29 @@ Design review
 =============
 
 Before design work the plan was reviewed against the requirements by
-reviewers who had no part in it, and a second reading added five cases. Each
-finding below was shown with a concrete failing case, and the plan and the
-specification were fixed. The last column names the test or run that covers
-the finding. Bench runs are named by their ``test=`` argument. "planned"
-marks a test or run that does not exist or has not run yet, and "passes"
-one that has run and passed.
+reviewers who had no part in it, and a second reading added five cases
+(rows 16 to 20). Each finding below was shown with a concrete failing case,
+and the plan and the specification were fixed.
+
+The last two columns name the test or run that covers the finding and its
+state. Bench runs are named by their ``test=`` argument. Every word on the
+output streams is checked against the bench's own model, and the bench's
+assertions on the accumulator macro ports are active in every run. We ran
+the bench (``make -f tools/sim.mk bench``), its four-state runs and the unit
+benches of the three levels on a clean export of commit ``9f821fd``, and
+all passed. "planned" marks a test or run that does not exist yet or has
+not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 28 8 26 26 10
 
    * - no.
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - 1
      - A commit between frames reached the slices at once, while they were
        still up to four rows of 4,192 cycles behind. The last rows of the old
@@ -27,8 +34,10 @@ one that has run and passed.
      - Settings travel in band on each stripe link ahead of the frame's first
        record. A slice holds them as pending and switches when its first
        sweep of that frame starts.
-     - test=commit, radii, reciprocals and ``WIDTH`` changing during
-       traffic, checked row by row (planned)
+     - test=commit, with commits while frames stream that change radii,
+       reciprocals and ``WIDTH``, each frame checked word by word against its
+       own set
+     - passes at ``9f821fd``
    * - 2
      - One read in three cycles per slot gives 87 1/3 words per 262-cycle
        sweep against 88 needed. The prefetch buffers run dry by the third
@@ -36,8 +45,12 @@ one that has run and passed.
      - serious
      - Each macro's port goes cycle by cycle to the slot whose buffer has
        room, and writes take the free cycles.
-     - test=workload, ``row_cycles`` at most 4,192 and an assertion that no
-       prefetch buffer runs empty with outputs ready (planned)
+     - test=workload prints ``row_cycles`` 4,192.0 for 1,024 columns and 16
+       bins, and the slice's unit bench sees 176 sweeps of exactly 262 cycles.
+       The workload run prints the figure but does not fail above 4,192 by
+       itself. The assertion that no prefetch buffer runs empty during a sweep
+       is not written.
+     - figure met at ``9f821fd``, assertion planned
    * - 3
      - Reading one bank while writing the other holds only for an unbroken
        stream. A gap after back-pressure, an odd stripe (``WIDTH`` 1,020 gives
@@ -47,8 +60,12 @@ one that has run and passed.
      - serious
      - Each lane compares the incoming column with the write-backs in flight
        and holds the result a cycle on a bank or column match.
-     - test=stalls, test=narrow and odd stripe widths in test=random, with
-       assertions on the macro ports (planned)
+     - test=stalls, test=narrow (stripes of 2 to 7 columns with random gaps),
+       test=edges (stripes of 3, 5, 9 and 255 columns) and test=random, with
+       assertions on the macro ports. The compositor's unit bench runs the
+       same assertions with random gaps, stalls and narrow rows at eight
+       seeds.
+     - passes at ``9f821fd``
    * - 4
      - The running coverage was never used, so pixels near depth edges and
        the frame border came out dark. A flat wall of 512 behind a sharp
@@ -56,8 +73,10 @@ one that has run and passed.
      - serious
      - The last bin divides the running color by the running coverage
        before rounding to 10 bits, and zero coverage gives black.
-     - model self-test, wall and corners (passes); test=edges with the
-       ``edges_16x8`` case (planned)
+     - model self-test (wall and corners); test=edges with a wall behind a
+       subject, frame corners and an empty frame; test=cases with
+       ``edges_16x8``
+     - passes at ``9f821fd``
    * - 5
      - A core reset alone returned the core's set to reset values while the
        APB registers kept theirs, and nothing sent them again. A reset just
@@ -66,16 +85,24 @@ one that has run and passed.
      - serious
      - The core reports a configured level. The APB side repeats the copy
        when it falls, and ``s_pix_tready`` stays low until a set has arrived.
-     - test=resets, core reset in mid-frame and just after an acknowledge,
-       then a frame checked against the committed set (planned)
+     - test=resets, core reset in mid-frame and just after a commit's
+       acknowledge, each followed by frames without a new commit, checked
+       against the committed set
+     - passes at ``9f821fd``
    * - 6
      - A gated register sees its synchronous reset only through an open
        gate, so the APB registers after power-up and a stalled compositor
        lane kept stale state through reset.
      - serious
      - ``bkh_clock_gate`` opens while its domain is in reset.
-     - four-state simulation with no control output unknown after reset;
-       test=resets, core reset during a long output stall (planned)
+     - test=resets, core reset during a 4,000-cycle stall of one output.
+       The four-state runs test=narrow and test=edges start from unknown
+       flops, and test=reset_min from a random state. Each checks that
+       ``s_pix_tready``, every ``m_out<s>_tvalid`` and ``apb_pready`` are 0
+       in reset. A run that checks
+       every control output for unknown values after reset is not in the
+       committed bench.
+     - stall and four-state runs pass at ``9f821fd``, full unknown check planned
    * - 7
      - The request stayed up until the next frame, which may never come,
        and an APB reset in that window changed the shadow set while the core
@@ -84,9 +111,12 @@ one that has run and passed.
      - The core copies the set within a few cycles, confirms the request two
        synchronizer delays later, loads the pending set and acknowledges.
        The set applies at the next frame boundary.
-     - test=commit, commit with no frame following and two commits in a
-       row; test=reset_min, APB reset in each cycle of the handshake
-       (planned)
+     - test=commit, a commit with no frame for 3,000 cycles and two commits
+       in a row; test=resets, an APB reset of minimum length in each of the 17
+       APB cycles from the commit write, where a frame must use exactly one of
+       the two sets; test=reset_min, a core reset of minimum length every third
+       core cycle over the first 60 of a commit
+     - passes at ``9f821fd``
    * - 8
      - Outlines sized from the first synthesis leave out the scan flop swap,
        taps, the clock tree and repair, so the slice placed at about 50% and
@@ -95,21 +125,30 @@ one that has run and passed.
      - Outlines come from the scan-swapped area with taps and the growth to
        routing that the first full pass measures. Utilization is judged on
        the final routed database.
-     - floorplan check on each placed and routed level (planned)
+     - floorplan check on each placed level. Slice placement 1 passes all 22
+       items at 46.6%. The compositor placed at 50.1% but failed on 12 chains
+       of up to 576 flops, since raised to 16 chains and not placed again. The
+       routed levels are not built yet.
+     - placed slice passes, routed planned
    * - 9
      - Rows in the top's channels beside partitions are too short for the
        tap command, so the front end, APB registers and skid buffers stood
        more than 30 um from a tap.
      - serious
      - A script puts a tap in every short row segment of the top.
-     - ``signoff --early`` on the placed top, in CI (planned)
+     - floorplan check (a tap in every row piece) and ``signoff --early`` on
+       the placed top. CI runs the early check on the top's synthesized
+       netlist, which has no taps, and no record holds either result for the
+       placed top.
+     - planned
    * - 10
      - One reciprocal scaled 10-bit color and 8-bit matte alike, so a full
        disc of matte 255 gave coverage 0.25.
      - moderate
      - The matte is widened to 10 bits before the span sums.
-     - model self-test, opaque layer over another (passes); test=edges
-       with the ``opaque_over`` case (planned)
+     - model self-test (opaque layer over another); test=edges, opaque near
+       bars over an opaque far layer; test=cases with ``opaque_over``
+     - passes at ``9f821fd``
    * - 11
      - Window width, overlap and sweep length were fixed at the values for
        seven rows, so five or nine rows did not work.
@@ -117,15 +156,21 @@ one that has run and passed.
      - They follow ``WINDOW_ROWS``, and radii beyond the window are clamped.
        Nine rows take 264 cycles per sweep and ten slots, so nine is not
        used.
-     - model self-test at five and seven rows (passes); test=random at the
-       chosen height (planned)
+     - model self-test at five and seven rows; test=random, 20 frames of 8
+       to 1,024 columns at seven rows, the chosen height
+     - passes at ``9f821fd``
    * - 12
      - The port registers reset synchronously, so one handshake could
        complete after ``core_rst_n`` fell.
      - moderate
      - ``s_pix_tready`` and each ``m_out<s>_tvalid`` are also gated by the
        asynchronously asserted reset.
-     - test=resets, reset asserted in each phase of a transfer (planned)
+     - test=resets and test=reset_min drop ``core_rst_n`` at a random point of
+       a cycle in mid-traffic, and the bench checks ``s_pix_tready`` and every
+       ``m_out<s>_tvalid`` low 1 ps after each fall. The falls are random
+       rather than swept over each phase of a transfer. The top's unit bench
+       releases the edge synchronizers an edge apart.
+     - passes at ``9f821fd``
    * - 13
      - The top has about 9,000 cells, so B0 may touch about 450, while its
        stripe nets buffered for 150 ps slew need about 400 more buffers to
@@ -134,20 +179,24 @@ one that has run and passed.
      - Before A0 freezes, each level is timed at the B0 figures and the cells
        the ECO would touch are counted. A level above 4% gets a larger A0
        repair margin on the nets that cause it.
-     - B0 touch count per level, recorded with the runs (planned)
+     - B0 touch count per level, recorded with the runs
+     - planned
    * - 14
      - ``s_pix_tready`` had the 355 ps input budget, while the requirements
        give every output 445 ps.
      - moderate
      - Every output, ``s_pix_tready`` included, has 445 ps.
-     - locked limits, checked by every sign-off run (planned)
+     - locked limits and the top's constraints, which top placement 1 met
+       with ideal clocks; the sign-off timing check
+     - constraints in place, sign-off planned
    * - 15
      - A partition fed over all its M6 pins needs far less than 1% drop,
        while the top carries the whole die from the bumps.
      - moderate
      - 0.5% to each partition and 2.5% to the top, with the top fed at the
        ISP's bump positions.
-     - locked limits and the static IR check of sign-off (planned)
+     - locked limits and the static IR check of sign-off
+     - limits in place, IR check planned
    * - 16
      - White at matte 50 premultiplies to 201, while a bit-replicated 10-bit
        matte is 200. Color then exceeds coverage, the final quotient is
@@ -157,9 +206,13 @@ one that has run and passed.
      - The matte is widened to ``round(m * 1023 / 255)``, rounded exactly as
        the color. The bin result, the running fields and the quotient
        saturate at full scale.
-     - model self-test, exhaustive color against coverage and white at
-       mattes 43 to 63 (passes); test=edges with the ``white_matte50`` case
-       (planned)
+     - model self-test, every color against its coverage and white at
+       mattes 43 to 63; test=edges, white at mattes 43 to 63, sharp, blurred
+       and with reciprocal 65,535, which saturates the bin result;
+       test=cases with ``white_matte50``. The field and quotient clamps
+       cannot be reached from the ports, because color never exceeds
+       coverage.
+     - passes at ``9f821fd``
    * - 17
      - A frame ends with a sweep at radius 3.5 and the next sets that bin to
        radius 0. The next frame's first sweep starts at once, and results
@@ -168,8 +221,10 @@ one that has run and passed.
      - serious
      - The reciprocal is read when a sweep starts and travels down the
        pipeline with its results.
-     - test=commit, frames back to back with changing radii and reciprocals
-       (planned)
+     - test=commit, three frames back to back with all bins at radius 3.5,
+       then radius 0 with new reciprocals, then only new reciprocals, each
+       committed while the frame before streams
+     - passes at ``9f821fd``
    * - 18
      - After a commit, software writes part of the next set and the core is
        reset. The automatic copy then loads a mixture that was never
@@ -179,8 +234,12 @@ one that has run and passed.
      - A committed flag on the APB side is set by a completed commit and
        cleared by any shadow write or APB reset. The copy is repeated only
        while it is set.
-     - test=resets, core reset after partial shadow writes and after an APB
-       reset (planned)
+     - test=commit, one shadow write during a commit, then a core reset;
+       test=resets, a whole set written but not committed, then a core reset;
+       test=reset_min, both resets together. Each checks that no pixel is taken
+       until software commits. The top's unit bench writes ``WIDTH`` and seven
+       thresholds after a commit, then resets the core.
+     - passes at ``9f821fd``
    * - 19
      - A set waits in the pending set and a second commit copies over it.
        An APB reset during the copy makes the core discard it, but the first
@@ -189,8 +248,13 @@ one that has run and passed.
      - serious
      - The core copies into a separate staging set and loads the pending set
        from it in one cycle, only after the request is confirmed.
-     - test=reset_min, APB reset in each cycle of a commit with a set
-       pending (planned)
+     - top's unit bench: a set waits pending behind a frame while an APB
+       reset falls at 140 points of the next commit, 59 of them with a
+       1.3 ns APB clock, since at 5 ns no reset can fall inside the
+       confirmation window. It fails unless some copy is discarded (28
+       were). The top
+       bench cannot reach this case.
+     - passes at ``9f821fd``
    * - 20
      - A 262-column sweep ends with a word holding one record. With two-word
        buffers, the first word of the next sweep can be requested only after
@@ -198,5 +262,7 @@ one that has run and passed.
        cycles and a row 4,224.
      - serious
      - Each prefetch buffer holds three words and counts reads in flight as
-       occupied. The 882 added flops per slice count in its size.
-     - test=workload, ``row_cycles`` at most 4,192 (planned)
+       occupied. The 1,008 added flops per slice count in its size.
+     - test=workload, ``row_cycles`` 4,192.0 (4,224 with two words); the
+       slice's unit bench, 176 sweeps of 262 cycles
+     - passes at ``9f821fd``
