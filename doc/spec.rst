@@ -529,8 +529,9 @@ Die and channels
 
   - Across the die, ``4 * 122.26 + 3 * 6.05 = 507.17`` um of partitions and
     two side channels make 529.63 um. A side channel is the largest
-    multiple of the 0.432 um pin step under 12 um. Every partition origin
-    stays on that step, so each partition pin lies on a track of the top.
+    multiple of the 0.432 um pin step that stays 0.5 um inside the 12 um
+    limit. Every partition origin stays on that step, so each partition pin
+    lies on a track of the top.
   - Up the die, ``11.90 + 194.94 + 6.28 + 39.96 + 11.74 = 264.82`` um, half
     the width.
   - Rows in the channels beside partitions are too short for the tap
