@@ -26,7 +26,8 @@ level          cells, plan  cells     registers  area um2   Vt R / L / SL   esti
 ``bkh_top``    8,000        9,602     3,317      1,590      91 / 7 / 3 %    +2 ps       -34.8 ps
 =============  ===========  ========  =========  =========  ==============  ==========  ============
 
-The area excludes the macros. The cell counts include 4 and 8 macros and every
+The area includes the macros (5,618 um2 in a slice, 2,889 um2 in the
+compositor). The cell counts include 4 and 8 macros and every
 buffer and inverter (2,766, 7,309 and 1,621). All three netlists were proved
 equal to the RTL, with ``scan_en`` held at 0 and from a reset.
 
