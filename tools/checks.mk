@@ -1,0 +1,4 @@
+# OWN SIGN-OFF CHECKS
+VERILATOR ?= verilator
+YOSYS ?= yosys
+CHECK_THREADS ?= 4
