@@ -1,0 +1,134 @@
+include tools/checks.mk
+
+# OWN SIGN-OFF CHECKS
+# The checks take each level's routed netlist, parasitics and layout as the
+# sign-off run leaves them. Until the levels are routed, CHECKS_SOURCE=placed
+# takes the detailed placement with parasitics estimated from it.
+CHECKS_SOURCE ?= placed
+CHECKS_DIR ?= build/checks
+CHECK_LEVELS := bkh_slice bkh_comp bkh_top
+SIGNOFF_OUT ?= build/signoff
+
+ifeq ($(CHECKS_SOURCE),routed)
+check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+check_def = build/$(1)/final/$(1).def
+CHECKS_ESTIMATED := 0
+else
+check_netlist = $(CHECKS_DIR)/placed/$(1)/$(1).v
+check_spef = $(CHECKS_DIR)/placed/$(1)/$(1).spef
+check_def = build/$(1)/place/4_detail_place.def
+CHECKS_ESTIMATED := 1
+endif
+check_chains = build/$(1)/place/scan_chains.txt
+
+# PLACED NETLISTS AND ESTIMATED PARASITICS
+# No layout file is a prerequisite here, so that a check never starts the
+# layout flow. Each script fails on an input that is missing.
+.PHONY: checks-inputs checks-placed
+checks-placed:
+	@for level in $(CHECK_LEVELS); do \
+	  mkdir -p $(CHECKS_DIR)/placed/$$level; \
+	  database=build/$$level/place/4_detail_place.odb; \
+	  if [ $(CHECKS_DIR)/placed/$$level/$$level.spef -nt $$database ]; then continue; fi; \
+	  views=""; \
+	  if [ $$level = bkh_top ]; then views="$(BLOCK_VIEWS_bkh_top)"; fi; \
+	  CHECKS_OUT=$(CHECKS_DIR)/placed/$$level CHECKS_DB=$$database FLOW_LEVEL=$$level \
+	    FLOW_OUT=build/$$level/place FLOW_BLOCK_VIEWS="$$views" \
+	    $(PNR) -threads 1 -exit scripts/placed_parasitics.tcl > $(CHECKS_DIR)/placed/$$level/export.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/placed/$$level/export.log; echo "no placed netlist of $$level"; exit 1; }; \
+	done
+
+checks-inputs: $(if $(filter placed,$(CHECKS_SOURCE)),checks-placed)
+
+# SCAN SHIFT
+# Every chain of a level shifts a walking one and random bits with scan_en
+# high at 10 ns; the top runs with both partitions' netlists linked, so each
+# top-level chain is shifted through the partition that holds it.
+SCAN_MODELS := $(sort $(wildcard tb/macros/*.sv))
+scan_levels_bkh_slice := bkh_slice
+scan_levels_bkh_comp := bkh_comp
+scan_levels_bkh_top := bkh_top bkh_slice bkh_comp
+
+# $(call scan_shift_command,TOP,NETLISTS AND CHAIN REPORTS AS LEVEL=NETLIST=CHAINS,OUT)
+scan_shift_command = python3 scripts/scan_shift/scan_shift.py --top $(1) \
+	$(foreach entry,$(2),--netlist $(word 2,$(subst =, ,$(entry))) --chains $(word 1,$(subst =, ,$(entry)))=$(word 3,$(subst =, ,$(entry)))) \
+	$(foreach lib,$(SYNTH_CELL_LIBS),--liberty $(lib)) $(foreach model,$(SCAN_MODELS),--model $(model)) \
+	--liberty-reader "$(YOSYS)" --simulator "$(VERILATOR)" --threads $(CHECK_THREADS) --out $(3) | tee $(3).txt
+
+define scan_shift_rule
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): checks-inputs
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	set -o pipefail; $(call scan_shift_command,$(1),$(foreach level,$(scan_levels_$(1)),$(level)=$(call check_netlist,$(level))=$(call check_chains,$(level))),$(CHECKS_DIR)/scan_shift/$(1))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+.PHONY: scan-shift
+scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
+
+# FLAT TIMING
+# Setup at SS, hold at SS and FF, in both modes, one session each.
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+flat_inputs = $(foreach level,$(CHECK_LEVELS),CHECKS_NETLIST_$(level)=$(call check_netlist,$(level)) \
+	CHECKS_SPEF_$(level)=$(call check_spef,$(level),$(2)))
+
+# $(call flat_timing_command,MODE,CORNER,REPORT[,OTHER INPUTS])
+flat_timing_command = rm -f $(3).txt; $(call flat_inputs,$(1),$(2)) CHECKS_MODE=$(1) CHECKS_CORNER=$(2) \
+	CHECKS_SDC=constraints/bkh_top.$(1).sdc CHECKS_ESTIMATED=$(CHECKS_ESTIMATED) CHECKS_REPORT=$(3).txt $(4) \
+	$(PNR) -threads 1 -exit scripts/flat_timing.tcl > $(3).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: checks-inputs
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	$(foreach run,$(FLAT_RUNS),( $(call flat_timing_command,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(CHECKS_DIR)/flat/$(run)) ) & ) \
+	wait; \
+	for run in $(FLAT_RUNS); do \
+	  grep -h -E '^(note|FAIL)' $(CHECKS_DIR)/flat/$$run.log | sort -u; \
+	  grep -h -E '^(slack|failure|verdict)' $(CHECKS_DIR)/flat/$$run.txt 2>/dev/null || { echo "verdict $$run missing"; status=1; }; \
+	  grep -q -E '^verdict .* pass$$' $(CHECKS_DIR)/flat/$$run.txt 2>/dev/null || status=1; \
+	done; \
+	echo "flat timing ($(CHECKS_SOURCE) levels): $$(cat $(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/flat/$(run).txt) 2>/dev/null | grep -c '^verdict .* pass$$') of 4 runs pass"; \
+	exit $$status
+
+# TARGETS THE COMMAND DOES NOT MEASURE
+.PHONY: check-targets
+check-targets:
+	python3 scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call check_def,$(level))) \
+	  --stage $(CHECKS_SOURCE) $(if $(filter routed,$(CHECKS_SOURCE)),--clock-arrivals $(CHECKS_DIR)/flat/func_SS.clock.csv)
+
+# BAD INPUTS
+# Each check must fail on its bad input, so these targets pass only when it does.
+BAD_DIR := $(CHECKS_DIR)/bad
+.PHONY: checks-bad scan-shift-bad flat-timing-bad check-targets-bad
+scan-shift-bad: checks-inputs
+	@mkdir -p $(BAD_DIR)
+	python3 tests/cases/bad_inputs/make_bad.py chain $(call check_netlist,bkh_slice) $(BAD_DIR)/bkh_slice.v
+	set -o pipefail; ! $(call scan_shift_command,bkh_slice,bkh_slice=$(BAD_DIR)/bkh_slice.v=$(call check_chains,bkh_slice),$(BAD_DIR)/scan_shift_bkh_slice)
+
+flat-timing-bad: checks-inputs
+	@mkdir -p $(BAD_DIR)
+	python3 tests/cases/bad_inputs/make_bad.py spef $(call check_spef,bkh_comp,SS) $(BAD_DIR)/bkh_comp_cut.spef
+	! ( $(call flat_timing_command,func,SS,$(BAD_DIR)/flat_missing,CHECKS_SPEF_bkh_comp=$(BAD_DIR)/none.spef) )
+	grep -h -E '^(FAIL|flat timing)' $(BAD_DIR)/flat_missing.log
+	! ( $(call flat_timing_command,func,SS,$(BAD_DIR)/flat_cut,CHECKS_SPEF_bkh_comp=$(BAD_DIR)/bkh_comp_cut.spef) )
+	grep -h -E '^(FAIL|flat timing)' $(BAD_DIR)/flat_cut.log
+
+check-targets-bad:
+	@mkdir -p $(BAD_DIR)
+	python3 tests/cases/bad_inputs/make_bad.py slvt $(call check_def,bkh_slice) $(BAD_DIR)/bkh_slice_slvt.def
+	set -o pipefail; ! python3 scripts/check_targets.py --def bkh_slice=$(BAD_DIR)/bkh_slice_slvt.def --stage bad | tee $(BAD_DIR)/targets.txt
+	grep -E 'slvt_cells' $(BAD_DIR)/targets.txt
+
+checks-bad: scan-shift-bad flat-timing-bad check-targets-bad
+
+# ALL OWN CHECKS
+# The four-state run after reset is the bench's xcheck, from tools/sim.mk.
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	for check in scan-shift flat-timing check-targets xcheck; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
