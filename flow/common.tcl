@@ -7,13 +7,22 @@ file mkdir $out_dir
 source $flow_dir/settings/libraries.tcl
 source $flow_dir/settings/floorplan.tcl
 
-proc read_libraries {} {
-  global platform_dir lefs liberty_files
+proc read_libraries {{corners {}}} {
+  global lefs liberty_files
   foreach lef $lefs {
     read_lef $lef
   }
-  foreach lib $liberty_files {
-    read_liberty $lib
+  if {$corners == {}} {
+    foreach lib $liberty_files {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -34,20 +43,47 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-proc load_stage {stage} {
+# STAGES
+# Placement stages stay in place/, the tree in cts/, routing in route/ and the
+# filled layout in final/, each under build/LEVEL.
+proc stage_dir {stage} {
   global out_dir
+  set build [file dirname $out_dir]
+  switch -glob $stage {
+    [1-4]_* { return $build/place }
+    5_* { return $build/cts }
+    [67]_* { return $build/route }
+    default { return $build/final }
+  }
+}
+
+proc load_stage {stage} {
   read_libraries
-  read_db $out_dir/$stage.odb
+  read_db [stage_dir $stage]/$stage.odb
   read_constraints
+  set_routing_layers -signal M2-$::top_routing_layer($::level) -clock M4-$::top_routing_layer($::level)
+}
+
+# From the tree on, SS and FF are loaded together, the port budgets follow the
+# built tree and clock wires are priced as M5.
+proc load_built_stage {stage} {
+  global repair_corners
+  read_libraries $repair_corners
+  read_db [stage_dir $stage]/$stage.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-$::top_routing_layer($::level) -clock M4-$::top_routing_layer($::level)
 }
 
 # Cells added since the grid was built get their supply pins joined here.
 proc save_stage {stage} {
-  global out_dir
+  set dir [stage_dir $stage]
+  file mkdir $dir
   global_connect
-  write_db $out_dir/$stage.odb
-  write_def $out_dir/$stage.def
+  write_db $dir/$stage.odb
+  write_def $dir/$stage.def
 }
 
 proc block {} {
@@ -112,6 +148,13 @@ proc core_box {} {
   set box [[block] getCoreArea]
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
             [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# An SRAM's pins must lie on the tracks of their layer for the router to
+# reach them, so place_macro nudges it onto them.
+proc place_sram_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
 }
 
 proc place_macro_at {inst x y orient} {

@@ -42,8 +42,8 @@ lassign [die_box] die_lx die_ly die_ux die_uy
 set macro_y [expr {$core_ly + floor(($core_uy - $core_ly - $macro_height) / $row_height) * $row_height}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set middle [snap [expr {$lane * ($slice_die_width + $partition_gap) + $slice_die_width / 2}] $site_width]
-  place_macro_at [lindex $macros [expr {2 * $lane}]] [expr {$middle - $macro_width}] $macro_y R0
-  place_macro_at [lindex $macros [expr {2 * $lane + 1}]] $middle $macro_y MY
+  place_sram_at [lindex $macros [expr {2 * $lane}]] [expr {$middle - $macro_width}] $macro_y R0
+  place_sram_at [lindex $macros [expr {2 * $lane + 1}]] $middle $macro_y MY
 }
 
 # OUTPUT STAGES

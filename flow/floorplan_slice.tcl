@@ -40,10 +40,10 @@ set west_x $core_lx
 set east_x [expr {$core_ux - $macro_width}]
 set lower_y $core_ly
 set upper_y [expr {$core_ly + floor(($core_uy - $core_ly - $macro_height) / $row_height) * $row_height}]
-place_macro_at [lindex $macros 0] $west_x $lower_y MY
-place_macro_at [lindex $macros 1] $west_x $upper_y MY
-place_macro_at [lindex $macros 2] $east_x $lower_y R0
-place_macro_at [lindex $macros 3] $east_x $upper_y R0
+place_sram_at [lindex $macros 0] $west_x $lower_y MY
+place_sram_at [lindex $macros 1] $west_x $upper_y MY
+place_sram_at [lindex $macros 2] $east_x $lower_y R0
+place_sram_at [lindex $macros 3] $east_x $upper_y R0
 
 # PINS
 # Stripe records enter at the south edge and results leave at the north edge,

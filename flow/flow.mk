@@ -115,3 +115,64 @@ runs/images/%_place.png: build/%/place/4_detail_place.odb flow/image.tcl
 
 .PHONY: layout-images
 layout-images: $(foreach level,bkh_slice bkh_comp bkh_top,runs/images/$(level)_place.png)
+
+# CLOCK TREE, ROUTING AND FILL
+# The top takes the partitions' routed views from here on.
+FINAL_VIEWS_bkh_top := build/bkh_slice/views/bkh_slice.lef build/bkh_slice/views/bkh_slice_SS.lib \
+                       build/bkh_comp/views/bkh_comp.lef build/bkh_comp/views/bkh_comp_SS.lib
+FINAL_VIEW_FILES_bkh_top := $(FINAL_VIEWS_bkh_top) $(foreach level,bkh_slice bkh_comp,$(foreach corner,TT FF,build/$(level)/views/$(level)_$(corner).lib))
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/reports.tcl flow/settings/route.tcl
+
+# GDS merge: the DEF with the kit's cell layouts, and at the top the partitions' own.
+STREAM_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+STREAM_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PARTS_bkh_top := build/bkh_slice/final/bkh_slice.gds build/bkh_comp/final/bkh_comp.gds
+
+# $(call routed_step,LEVEL,SCRIPT)
+define routed_step
+	@mkdir -p build/$(1)/logs
+	FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=$(call layout_sdc,$(1)) \
+	  FLOW_BLOCK_VIEWS="$(FINAL_VIEWS_$(1))" \
+	  $(PNR) -threads $(PNR_THREADS) -log build/$(1)/logs/$(basename $(notdir $(2))).log -exit $(2) || { rm -f $@; exit 1; }
+endef
+
+define routed_rules
+build/$(1)/cts/5_clock_tree.odb: build/$(1)/place/4_detail_place.odb flow/clock_tree.tcl $(ROUTE_COMMON) $(FINAL_VIEW_FILES_$(1))
+	$$(call routed_step,$(1),flow/clock_tree.tcl)
+
+build/$(1)/route/6_global_route.odb: build/$(1)/cts/5_clock_tree.odb flow/global_route.tcl
+	$$(call routed_step,$(1),flow/global_route.tcl)
+
+build/$(1)/route/7_detail_route.odb: build/$(1)/route/6_global_route.odb flow/detail_route.tcl
+	$$(call routed_step,$(1),flow/detail_route.tcl)
+
+build/$(1)/final/$(1).def build/$(1)/final/$(1).odb build/$(1)/final/$(1).spef &: build/$(1)/route/7_detail_route.odb flow/finish.tcl
+	$$(call routed_step,$(1),flow/finish.tcl)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/stream.py $(FINAL_VIEW_FILES_$(1)) $(GDS_PARTS_$(1))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd layout_def=$$< -rd layout_gds=$$@ -rd lefs="$$(STREAM_LEFS) $(filter %.lef,$(FINAL_VIEWS_$(1)))" \
+	  -rd libraries="$$(STREAM_CELL_GDS) $(GDS_PARTS_$(1))" > build/$(1)/logs/stream.log 2>&1 || { tail -20 build/$(1)/logs/stream.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,bkh_slice bkh_comp bkh_top,$(eval $(call routed_rules,$(level))))
+
+
+# ROUTED PARTITION VIEWS
+# The LEF and each corner's Liberty come from the filled layout, each corner in a session of its own.
+define routed_view_rule
+build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1).spef flow/abstract.tcl
+	@mkdir -p build/$(1)/logs
+	FLOW_CORNER=$$* FLOW_VIEW_STAGE=8_fill FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(call layout_netlist,$(1)) \
+	  FLOW_SDC=$(call layout_sdc,$(1)) $$(PNR) -threads $$(PNR_THREADS) -log build/$(1)/logs/views_$$*.log -exit flow/abstract.tcl
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_SS.lib
+endef
+$(foreach level,bkh_slice bkh_comp,$(eval $(call routed_view_rule,$(level))))
+
+.PHONY: $(foreach l,$(LAYOUT_LEVELS),cts-$(l) grt-$(l) route-$(l) final-$(l) gds-$(l) views-$(l))
+$(foreach l,$(LAYOUT_LEVELS),$(eval cts-$(l): build/bkh_$(l)/cts/5_clock_tree.odb))
+$(foreach l,$(LAYOUT_LEVELS),$(eval grt-$(l): build/bkh_$(l)/route/6_global_route.odb))
+$(foreach l,$(LAYOUT_LEVELS),$(eval route-$(l): build/bkh_$(l)/route/7_detail_route.odb))
+$(foreach l,$(LAYOUT_LEVELS),$(eval final-$(l): build/bkh_$(l)/final/bkh_$(l).def))
+$(foreach l,$(LAYOUT_LEVELS),$(eval gds-$(l): build/bkh_$(l)/final/bkh_$(l).gds))
+$(foreach l,slice comp,$(eval views-$(l): $(foreach corner,SS TT FF,build/bkh_$(l)/views/bkh_$(l)_$(corner).lib)))

@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/reports.tcl
+
+read_libraries $repair_corners
+read_db [stage_dir 4_detail_place]/4_detail_place.odb
+read_constraints
+set_routing_layers -signal M2-$top_routing_layer($level) -clock M4-$top_routing_layer($level)
+set_wire_rc -clock -layer M5
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. buffer_ports leaves out the
+# inputs held by case analysis in the functional constraints, which switch in
+# shift mode (scan_en, scan_in), so these get theirs one by one.
+buffer_ports -inputs -outputs
+foreach port [all_inputs -no_clocks] {
+  set net [[[block] findBTerm [get_full_name $port]] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+}
+gather_region_cells
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers, so their clock pins leave the net while it builds and
+# join the register tree afterwards, beside the register nearest to each pin.
+set sram_clocks {}
+foreach sram [insts_of_master fakeram*] {
+  set pin [$sram findITerm clk]
+  lappend sram_clocks $sram [$pin getNet]
+  $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+set index 0
+foreach {sram net} $sram_clocks {
+  set register [hang_on_register_tree $sram $net $index]
+  puts "clock: [$sram getName] beside the leaf of $register"
+  incr index
+}
+gather_region_cells
+detailed_placement
+
+# TIMING REPAIR
+# The port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree_figures
+
+repair_timing -setup -setup_margin $post_tree_setup_margin
+gather_region_cells
+detailed_placement
+set before_hold [inst_names]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+gather_region_cells
+detailed_placement
+record_hold_cells $before_hold
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_reports 5_clock_tree
+save_stage 5_clock_tree

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/reports.tcl
+
+load_built_stage 5_clock_tree
+set reports [stage_dir 6_global_route]/reports
+file mkdir $reports
+
+# ROUTE
+set_global_routing_layer_adjustment M2-$top_routing_layer($level) $layer_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Timing is judged first on the routes as they came, then repaired, and the
+# routes of the nets that the repair touched are updated.
+estimate_parasitics -global_routing
+puts "before repair on global routes"
+report_timing_figures
+
+set_max_fanout $max_fanout [current_design]
+repair_design
+global_route -start_incremental
+gather_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $post_tree_setup_margin
+set before_hold [inst_names]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+record_hold_cells $before_hold
+global_route -start_incremental
+gather_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_stage_reports 6_global_route
+save_stage 6_global_route

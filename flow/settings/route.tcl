@@ -1,0 +1,24 @@
+# CLOCK TREE
+# LVT buffers keep the insertion short. The skew bound keeps the port
+# registers of each level near the mean arrival that the port budgets count
+# from.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+
+# PORTS
+set port_buffer BUFx3_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE
+# Hold is repaired with a margin at SS and FF together, because flat timing
+# across the hierarchy reads a few picoseconds worse than each level alone.
+# Hold cells may take at most a tenth of the cell area.
+set post_tree_setup_margin 10
+set hold_margin 8
+set hold_buffer_percent 10
+
+# GLOBAL ROUTE
+set layer_adjustment 0.25
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
