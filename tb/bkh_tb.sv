@@ -7,6 +7,9 @@ module bkh_tb;
 
   // REGISTER FIELDS
   localparam int COMMIT_BIT = 0;
+  localparam int STATUS_CONFIGURED = 0;
+  localparam int STATUS_BUSY = 1;
+  localparam int STATUS_COMMITTED = 2;
 
   // PATTERNS
   localparam int PATTERN_RANDOM = 0;
@@ -18,6 +21,7 @@ module bkh_tb;
   localparam int PATTERN_CORNERS = 6;
   localparam int PATTERN_EMPTY = 7;
   localparam int PATTERN_FILE = 8;
+  localparam int PATTERN_BIN_PER_ROW = 9;
 
   // READY MODES
   localparam int READY_ALWAYS = 0;
@@ -26,6 +30,8 @@ module bkh_tb;
   localparam int READY_HELD = 3;
 
   localparam realtime DRIVE_SKEW = 0.05;
+  localparam realtime APB_PERIOD_NS = 5.0;
+  localparam int ROW_CYCLES_LIMIT = BINS * (MAX_STRIPE_WIDTH + 2 * OVERLAP);
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -47,7 +53,7 @@ module bkh_tb;
   initial begin
     #1.371;
     forever begin
-      #2.5;
+      #(APB_PERIOD_NS / 2.0);
       apb_clk = ~apb_clk;
     end
   end
@@ -185,6 +191,9 @@ module bkh_tb;
   int expect_frame [STRIPES][$];
   longint words_seen [STRIPES] = '{default: 0};
   longint row_end_cycle [STRIPES][$];
+  int row_sweeps [STRIPES][$];     // sweeps that each output row needs, from the bins in its window
+  int row_number [STRIPES][$];
+  int row_sweep_cycles [STRIPES][$];
 
   task automatic finish_bench();
     finished = 1'b1;
@@ -279,6 +288,11 @@ module bkh_tb;
           PATTERN_EMPTY: begin
             matte = 0;
           end
+          PATTERN_BIN_PER_ROW: begin
+            // one bin in each row, a different one in each of 16 rows
+            depth = 64 * (y % 16) + random_below(64);
+            matte = 1 + random_below(255);
+          end
           default: begin
           end
         endcase
@@ -327,9 +341,41 @@ module bkh_tb;
         end
       end
     end
+    count_sweeps();
     pixel_index = 0;
     frame_active = 1'b1;
     frames_started++;
+  endfunction
+
+  // A slot's mask holds the bins of the records of its stripe row with a nonzero matte, and an output row sweeps
+  // every bin in the masks of the rows in its window, or bin 0 alone when they are empty.
+  function automatic void count_sweeps();
+    int stripe_width;
+    stripe_width = frame_width / STRIPES;
+    for (int s = 0; s < STRIPES; s++) begin
+      bit [BINS-1:0] mask [];
+      mask = new[frame_height];
+      for (int y = 0; y < frame_height; y++) begin
+        mask[y] = '0;
+        for (int x = s * stripe_width - OVERLAP; x < (s + 1) * stripe_width + OVERLAP; x++) begin
+          if (x >= 0 && x < frame_width && frame_pixel[y * frame_width + x][47:40] != 0) begin
+            mask[y][bin_of(pending, int'(frame_pixel[y * frame_width + x][39:30]))] = 1'b1;
+          end
+        end
+      end
+      for (int y = 0; y < frame_height; y++) begin
+        bit [BINS-1:0] window;
+        window = '0;
+        for (int dy = -OVERLAP; dy <= OVERLAP; dy++) begin
+          if (y + dy >= 0 && y + dy < frame_height) begin
+            window = window | mask[y + dy];
+          end
+        end
+        row_sweeps[s].push_back(window == 0 ? 1 : $countones(window));
+        row_number[s].push_back(y);
+        row_sweep_cycles[s].push_back(stripe_width + 2 * OVERLAP);
+      end
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -372,6 +418,10 @@ module bkh_tb;
       expect_other[s].delete();
       expect_choice[s].delete();
       expect_frame[s].delete();
+      row_sweeps[s].delete();
+      row_number[s].delete();
+      row_sweep_cycles[s].delete();
+      row_end_cycle[s].delete();
     end
   endtask
 
@@ -468,6 +518,29 @@ module bkh_tb;
     return count;
   endfunction
 
+  // KNOWN CONTROL OUTPUTS
+  // Matters in a four-state simulation: once the power-up resets have acted, no control output may be unknown.
+  bit powered = 1'b0;
+
+  always @(core_clk) begin
+    if (powered) begin
+      if ($isunknown(s_pix_tready)) begin
+        fail($sformatf("s_pix_tready is %b", s_pix_tready));
+      end
+      for (int s = 0; s < STRIPES; s++) begin
+        if ($isunknown({out_valid[s], out_last[s]})) begin
+          fail($sformatf("m_out%0d_tvalid is %b and m_out%0d_tlast is %b", s, out_valid[s], s, out_last[s]));
+        end
+      end
+    end
+  end
+
+  always @(apb_clk) begin
+    if (powered && $isunknown({apb_pready, apb_pslverr})) begin
+      fail($sformatf("apb_pready is %b and apb_pslverr is %b", apb_pready, apb_pslverr));
+    end
+  end
+
   // RESET RULES
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
@@ -500,28 +573,46 @@ module bkh_tb;
     end
   end
 
-  // Reset pins change between clock edges, as an outside reset does.
+  // Reset pins change between clock edges, as an outside reset does, and stay low for exactly the given number of
+  // periods, so that a test at the specification's minimum length sees no more than that.
+  int core_resets = 0;
+
   task automatic core_reset(int cycles);
     #(0.1 + core_period_ns * random_below(90) / 100.0);
     core_rst_n = 1'b0;
+    core_resets++;
     flush_core();
     if (!committed_flag && !commit_busy) begin
       set_possible = 1'b0;
     end
-    repeat (cycles) @(posedge core_clk);
-    #(0.1 + core_period_ns * random_below(80) / 100.0);
+    #(cycles * core_period_ns);
     core_rst_n = 1'b1;
   endtask
 
   bit apb_aborted = 1'b0;
+  int apb_resets = 0;
+  bit commit_write_ready = 1'b0;  // pready has risen for the write that starts a commit
+  bit commit_ended = 1'b0;        // a read of STATUS has shown the commit's end
+  bit reset_after_write = 1'b0;
+  bit reset_after_end = 1'b0;
+
+  always @(apb_pready) begin
+    if (apb_pready === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1
+        && apb_paddr == ADDR_CONTROL && apb_pwdata[COMMIT_BIT] === 1'b1) begin
+      commit_write_ready = 1'b1;
+    end
+  end
 
   task automatic apb_reset(int cycles);
-    #(0.2 + 4.5 * random_below(90) / 100.0);
+    #(0.2 + APB_PERIOD_NS * random_below(90) / 100.0);
     apb_rst_n = 1'b0;
+    reset_after_write = commit_write_ready;
+    reset_after_end = commit_ended;
     apb_aborted = 1'b1;
+    apb_resets++;
     committed_flag = 1'b0;
-    repeat (cycles) @(posedge apb_clk);
-    #(0.2 + 4.0 * random_below(90) / 100.0);
+    shadow = bkh_settings::reset_values();
+    #(cycles * APB_PERIOD_NS);
     apb_rst_n = 1'b1;
   endtask
 
@@ -535,10 +626,19 @@ module bkh_tb;
   logic [31:0] apb_request_data;
   logic [31:0] apb_response_data;
   bit apb_response_done;
+  int apb_response_waits;
+  int apb_released = 0;          // APB cycles since apb_rst_n rose
 
+  always @(posedge apb_clk) begin
+    apb_released <= apb_rst_n === 1'b1 ? apb_released + 1 : 0;
+  end
+
+  // pready comes in the second cycle of the access phase. Only writes wait for a running commit, and only the
+  // first access after an APB reset waits for its synchronizer.
   initial begin
     forever begin
       int waited;
+      int released;
       wait (apb_request);
       apb_aborted = 1'b0;
       apb_response_done = 1'b0;
@@ -550,6 +650,7 @@ module bkh_tb;
       apb_pwrite = apb_request_write;
       apb_paddr = apb_request_address;
       apb_pwdata = apb_request_write ? apb_request_data : 32'($urandom);
+      released = apb_released;
       @(posedge apb_clk);
       #(DRIVE_SKEW);
       apb_penable = 1'b1;
@@ -562,6 +663,10 @@ module bkh_tb;
         if (apb_pready === 1'b1) begin
           apb_response_done = 1'b1;
           apb_response_data = apb_prdata;
+          apb_response_waits = waited;
+          if (waited != 1 && !apb_request_write && released >= 4) begin
+            fail($sformatf("APB read of %h took %0d access cycles, expected 2", apb_request_address, waited + 1));
+          end
           if (apb_pslverr !== apb_request_error) begin
             fail($sformatf("APB access to %h ended with pslverr %b, expected %b", apb_request_address, apb_pslverr, apb_request_error));
           end
@@ -633,8 +738,28 @@ module bkh_tb;
     end
   endtask
 
+  // STATUS
+  task automatic expect_status(logic [2:0] mask, logic [2:0] value, string what);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    check_status(status, mask, value, what);
+  endtask
+
+  function automatic void check_status(logic [31:0] status, logic [2:0] mask, logic [2:0] value, string what);
+    if (status[31:3] !== '0 || (status[2:0] & mask) !== (value & mask)) begin
+      string expected [3];
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        expected[bit_index] = !mask[bit_index] ? "either" : value[bit_index] ? "1" : "0";
+      end
+      fail($sformatf("%s: STATUS reads %h, expected CONFIGURED %s, BUSY %s, COMMITTED %s", what, status,
+        expected[STATUS_CONFIGURED], expected[STATUS_BUSY], expected[STATUS_COMMITTED]));
+    end
+  endfunction
+
   // SETTINGS OVER APB
   task automatic do_write_settings(bkh_settings settings);
+    int resets;
+    resets = apb_resets;
     apb_write(ADDR_WIDTH, 32'(settings.width));
     apb_write(ADDR_HEIGHT, 32'(settings.height));
     for (int i = 0; i < THRESHOLDS; i++) begin
@@ -646,16 +771,89 @@ module bkh_tb;
     end
     shadow = settings.copy();
     committed_flag = 1'b0;
+
+    // A shadow write clears COMMITTED, and nothing starts a commit after it
+    if (apb_resets == resets) begin
+      expect_status(3'b110, 3'b000, "after writing the shadow set");
+    end
   endtask
 
-  // A write to CONTROL waits with pready low until a running commit has ended, so a second write of zero, which
-  // starts nothing, ends no earlier than the commit. The bench takes its completion as the commit's end.
-  task automatic wait_commit_done(output bit done);
-    logic [31:0] unused;
-    apb_transfer(1'b1, ADDR_CONTROL, 32'd0, unused, done);
-    if (apb_aborted) begin
-      done = 1'b0;
+  // The commit ends at the first read of STATUS that shows BUSY low, and the first read after the write that
+  // started it shows BUSY high. A write of 0 to CONTROL starts nothing and waits until a running commit has
+  // ended, so a read right after it shows BUSY low. The checks of the ended commit hold when no reset came
+  // between; a core reset may already have cleared CONFIGURED again.
+  int commit_core_resets = 0;
+
+  task automatic commit_end(output bit done, input bit fresh);
+    logic [31:0] status;
+    longint start;
+    int resets;
+    resets = apb_resets;
+    done = 1'b0;
+    apb_read(ADDR_STATUS, status);
+    if (apb_resets != resets) begin
+      return;
     end
+    if (fresh) begin
+      check_status(status, 3'b010, 3'b010, "first read after the write that started a commit");
+    end
+    if (random_below(2) == 0) begin
+      logic [31:0] unused;
+      bit written;
+      apb_transfer(1'b1, ADDR_CONTROL, 32'd0, unused, written);
+      apb_read(ADDR_STATUS, status);
+      if (apb_resets != resets) begin
+        return;
+      end
+      // after a core reset the APB side may already have started the next copy by itself
+      if (core_resets == commit_core_resets) begin
+        check_status(status, 3'b010, 3'b000, "first read after a write of 0 to CONTROL, which waits for the commit");
+      end
+    end
+    start = apb_cycle;
+    while (status[STATUS_BUSY] === 1'b1) begin
+      if (apb_cycle - start > 3000) begin
+        fail("a commit did not end in 3000 APB cycles");
+        return;
+      end
+      apb_read(ADDR_STATUS, status);
+      if (apb_resets != resets) begin
+        return;
+      end
+    end
+    done = 1'b1;
+    commit_ended = 1'b1;
+
+    // Once BUSY reads low the commit has ended, so a write does not wait.
+    if (random_below(2) == 0 && core_resets == commit_core_resets) begin
+      logic [31:0] unused;
+      bit written;
+      apb_transfer(1'b1, ADDR_CONTROL, 32'd0, unused, written);
+      if (written && apb_response_waits != 1 && apb_resets == resets) begin
+        fail($sformatf("a write to CONTROL after STATUS showed the commit's end waited %0d access cycles", apb_response_waits + 1));
+      end
+    end
+    if (fresh) begin
+      check_status(status, 3'b100, 3'b100, "end of a commit");
+      if (core_resets == commit_core_resets && core_rst_n === 1'b1) begin
+        check_status(status, 3'b001, 3'b001, "end of a commit");
+      end
+    end
+  endtask
+
+  // With no commit started since, the first read that shows BUSY low ends whatever commit runs.
+  task automatic wait_status_idle(string what);
+    logic [31:0] status;
+    longint start;
+    start = apb_cycle;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if (apb_cycle - start > 3000) begin
+        fail($sformatf("%s: STATUS.BUSY still high after 3000 APB cycles", what));
+        return;
+      end
+    end while (status[STATUS_BUSY] === 1'b1);
+    check_status(status, 3'b111, 3'b101, what);
   endtask
 
   // A frame takes the set that is pending when its first pixel is taken. A commit therefore starts only while no
@@ -666,6 +864,9 @@ module bkh_tb;
       @(negedge core_clk);
     end while (frame_active && pixel_index == 0 && set_possible);
     commit_busy = 1'b1;
+    commit_core_resets = core_resets;
+    commit_write_ready = 1'b0;
+    commit_ended = 1'b0;
   endtask
 
   task automatic do_commit();
@@ -673,7 +874,7 @@ module bkh_tb;
     start_commit();
     set_possible = 1'b1;
     apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
-    wait_commit_done(done);
+    commit_end(done, 1'b1);
     if (done) begin
       pending = shadow.copy();
       committed_flag = 1'b1;
@@ -789,12 +990,12 @@ module bkh_tb;
   initial begin
     #1;
     case (test_name)
-      "workload": watchdog_ns = 150000;
+      "workload": watchdog_ns = 250000;
       "random": watchdog_ns = 700000;
       "stalls": watchdog_ns = 450000;
       "resets": watchdog_ns = 250000;
       "reset_min": watchdog_ns = 150000;
-      "commit", "edges", "narrow", "cases": watchdog_ns = 100000;
+      "commit", "edges", "narrow", "cases", "xcheck": watchdog_ns = 100000;
       default: watchdog_ns = 2000000;
     endcase
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -814,16 +1015,15 @@ module bkh_tb;
     apb_rst_n = 1'b0;
     fork
       begin
-        repeat (core_cycles) @(posedge core_clk);
-        #0.13;
+        #(core_cycles * core_period_ns);
         core_rst_n = 1'b1;
       end
       begin
-        repeat (apb_cycles) @(posedge apb_clk);
-        #0.29;
+        #(apb_cycles * APB_PERIOD_NS);
         apb_rst_n = 1'b1;
       end
     join
+    powered = 1'b1;
   endtask
 
   // Holds a pixel at the input before any commit and expects no handshake.
@@ -840,7 +1040,7 @@ module bkh_tb;
 
   initial begin
     int seed;
-    shadow = new();
+    shadow = bkh_settings::reset_values();
     pending = new();
     alternate = new();
     if ($value$plusargs("seed=%d", seed)) begin
@@ -858,6 +1058,7 @@ module bkh_tb;
       "edges": test_edges();
       "narrow": test_narrow();
       "cases": test_cases();
+      "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -35,6 +35,18 @@ package bkh_tb_ref;
       return limit <= 1 ? 0 : int'($urandom % limit);
     endfunction
 
+    // The shadow set after an APB reset
+    static function bkh_settings reset_values();
+      bkh_settings settings;
+      settings = new();
+      settings.width = MIN_WIDTH;
+      settings.height = 1;
+      settings.threshold = '{default: 0};
+      settings.radius = '{default: 0};
+      settings.reciprocal = '{default: 0};
+      return settings;
+    endfunction
+
     static function bkh_settings usual(int width, int height);
       bkh_settings settings;
       settings = new();

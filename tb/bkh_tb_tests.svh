@@ -1,5 +1,10 @@
+// The first frame gives the throughput figure: 1,024 columns, every window with all 16 bins. In the second each row
+// holds one bin, so a window holds up to seven and the rows in the slots outside it hold others. Outputs are always
+// ready and the source never pauses, so from the third row of a frame on a row ends one sweep per bin in its window
+// after the row before, and the specification's 4,192 cycles bound every row of the first frame.
 task automatic test_workload();
   bkh_settings settings;
+  bkh_settings rotating;
   real slowest;
   power_up(10, 5);
   settings = usual_settings(1024, 12);
@@ -10,25 +15,54 @@ task automatic test_workload();
   apply(settings);
   all_ready(READY_ALWAYS);
   queue_frame(PATTERN_ALL_BINS);
+  wait_pixels(2000);
+  rotating = settings.copy();
+  rotating.height = 20;
+  apply(rotating);
+  queue_frame(PATTERN_BIN_PER_ROW);
   drain(200000);
 
-  // Steady state leaves out the first two rows, which wait for the window to fill.
+  // mean over the steady rows of the first frame
   slowest = 0.0;
   for (int s = 0; s < STRIPES; s++) begin
-    int rows;
     real mean;
-    rows = row_end_cycle[s].size();
-    if (rows != settings.height) begin
-      fail($sformatf("stream %0d ended %0d rows, expected %0d", s, rows, settings.height));
+    if (row_end_cycle[s].size() != settings.height + rotating.height) begin
+      fail($sformatf("stream %0d ended %0d rows, expected %0d", s, row_end_cycle[s].size(), settings.height + rotating.height));
       continue;
     end
-    mean = real'(row_end_cycle[s][rows - 1] - row_end_cycle[s][2]) / real'(rows - 3);
+    mean = real'(row_end_cycle[s][settings.height - 1] - row_end_cycle[s][2]) / real'(settings.height - 3);
     $display("stream %0d: %0.1f cycles per row", s, mean);
     if (mean > slowest) begin
       slowest = mean;
     end
   end
   $display("FIGURE row_cycles %0.1f", slowest);
+  if (slowest > ROW_CYCLES_LIMIT) begin
+    fail($sformatf("row_cycles %0.1f is over the specification's %0d", slowest, ROW_CYCLES_LIMIT));
+  end
+
+  // every steady row, against the sweeps its window needs
+  for (int s = 0; s < STRIPES; s++) begin
+    int longest;
+    longest = 0;
+    for (int index = 1; index < row_end_cycle[s].size() && index < row_sweeps[s].size(); index++) begin
+      longint cycles;
+      int limit;
+      if (row_number[s][index] < 2) begin
+        continue;
+      end
+      cycles = row_end_cycle[s][index] - row_end_cycle[s][index - 1];
+      limit = row_sweeps[s][index] * row_sweep_cycles[s][index];
+      if (cycles > limit) begin
+        fail($sformatf("stream %0d row %0d of its frame took %0d cycles, %0d sweeps of %0d cycles allow %0d", s,
+          row_number[s][index], cycles, row_sweeps[s][index], row_sweep_cycles[s][index], limit));
+      end
+      if (cycles > longest) begin
+        longest = int'(cycles);
+      end
+    end
+    $display("stream %0d: longest steady row %0d cycles", s, longest);
+  end
 endtask
 
 task automatic test_random();
@@ -104,7 +138,6 @@ task automatic test_stalls();
 endtask
 
 task automatic test_commit();
-  bit done;
   bkh_settings first;
   bkh_settings second;
   bkh_settings third;
@@ -188,7 +221,7 @@ task automatic test_commit();
   apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
   apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
   apb_write(ADDR_RADIUS + 12'd12, 32'(7 - first.radius[3]));
-  wait_commit_done(done);
+  expect_status(3'b111, 3'b001, "after a shadow write that waited for two commits");
   pending = first.copy();
   shadow = first.copy();
   shadow.radius[3] = 7 - first.radius[3];
@@ -304,48 +337,70 @@ task automatic test_narrow();
 endtask
 
 // RESETS
+// The APB reset falls in a given APB cycle of the commit write: -1 in its setup phase, 0 in the first cycle of its
+// access phase, 1 in the cycle in which pready rises, and later ones after it. Before pready rises the sets stay
+// as they were, once a read of STATUS has shown the commit's end the new set applies, and in between either may.
 task automatic interrupted_commit(int delay, bkh_settings earlier, bkh_settings later);
   bit done;
   logic [31:0] status;
+  int resets;
+  string outcome;
   write_settings(later);
   start_commit();
   set_possible = 1'b1;
+  resets = apb_resets;
   fork
     begin
       apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
-      wait_commit_done(done);
+      if (apb_resets == resets) begin
+        commit_end(done, 1'b1);
+      end
     end
     begin
-      // from the end of the commit write's setup phase
-      do begin
-        @(posedge apb_clk);
-      end while (!(apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == ADDR_CONTROL));
-      repeat (delay) @(posedge apb_clk);
+      if (delay < 0) begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr == ADDR_CONTROL);
+      end else begin
+        do begin
+          @(posedge apb_clk);
+        end while (!(apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == ADDR_CONTROL));
+        repeat (delay) @(posedge apb_clk);
+      end
       apb_reset(4);
     end
   join
-  shadow = new();
-  choice_id++;
-  choice_main[choice_id] = 1'b1;
-  choice_other[choice_id] = 1'b1;
-  pending = earlier.copy();
-  alternate = later.copy();
-  alternate_valid = 1'b1;
   commit_busy = 1'b0;
+  if (!reset_after_write) begin
+    pending = earlier.copy();
+    alternate_valid = 1'b0;
+    outcome = "before pready rose for the write, so the earlier set applies";
+  end else if (reset_after_end) begin
+    pending = later.copy();
+    alternate_valid = 1'b0;
+    outcome = "after the commit's end, so the new set applies";
+  end else begin
+    choice_id++;
+    choice_main[choice_id] = 1'b1;
+    choice_other[choice_id] = 1'b1;
+    pending = earlier.copy();
+    alternate = later.copy();
+    alternate_valid = 1'b1;
+    outcome = "while the commit ran, so either set may apply";
+  end
 
   // first access after the reset ends
   apb_read(ADDR_STATUS, status);
+  check_status(status, 3'b110, 3'b000, "first read after an APB reset during a commit");
   queue_frame(PATTERN_RANDOM);
   drain(50000);
-  // A reset in the first cycle of the access phase comes before pready, so the write never happened.
-  if (delay == 0 && !choice_main[choice_id]) begin
-    fail("an APB reset in the first access cycle of the commit write still loaded the new set");
+  if (alternate_valid) begin
+    if (!choice_main[choice_id]) begin
+      pending = later.copy();
+    end
+    outcome = {outcome, choice_main[choice_id] ? ": the earlier" : ": the new"};
+    alternate_valid = 1'b0;
   end
-  if (!choice_main[choice_id]) begin
-    pending = later.copy();
-  end
-  $display("APB reset %0d cycles into the commit: the frame used the %s set", delay, choice_main[choice_id] ? "earlier" : "new");
-  alternate_valid = 1'b0;
+  $display("APB reset in cycle %0d of the commit write: %s", delay, outcome);
+  expect_status(3'b111, 3'b001, "after an APB reset during a commit and a frame");
 endtask
 
 task automatic test_resets();
@@ -382,7 +437,9 @@ task automatic test_resets();
   apb_reset(6);
   expect_register(ADDR_WIDTH, 32'd8, "WIDTH read in the first cycle after an APB reset");
   apb_write(ADDR_WIDTH, 32'd72);
+  shadow.width = 72;
   expect_register(ADDR_WIDTH, 32'd72, "WIDTH after an APB reset");
+  expect_status(3'b111, 3'b001, "after an APB reset alone, with the core holding its set");
   drain(100000);
 
   // settings written but not committed are not copied after a core reset
@@ -402,6 +459,23 @@ task automatic test_resets();
   second = random_settings(48, 5);
   apply(second);
   core_reset(10);
+  queue_frame(PATTERN_RANDOM);
+  drain(100000);
+
+  // a long core reset with the committed flag set: CONFIGURED falls, the APB side starts the copy by itself, which
+  // runs until the core leaves reset, and CONFIGURED rises with the copy
+  fork
+    core_reset(200);
+    begin
+      // This read takes STATUS in the fifth APB edge after the fall, three cycles after the reset reached the core.
+      @(negedge core_rst_n);
+      repeat (2) @(posedge apb_clk);
+      expect_status(3'b101, 3'b100, "three APB cycles after a core reset reached the core");
+      repeat (10) @(posedge apb_clk);
+      expect_status(3'b111, 3'b110, "during a long core reset with the committed flag set");
+    end
+  join
+  wait_status_idle("after the automatic copy that follows a core reset");
   queue_frame(PATTERN_RANDOM);
   drain(100000);
 
@@ -425,6 +499,7 @@ task automatic test_resets();
       repeat (20) @(posedge core_clk);
       expect_register(ADDR_WIDTH, 32'd40, "WIDTH read during a core reset");
       expect_register(ADDR_RADIUS + 12'd28, 32'(second.radius[7]), "RADIUS[7] read during a core reset");
+      expect_status(3'b111, 3'b000, "during a long core reset with no committed set");
       commit();
     end
   join
@@ -437,7 +512,7 @@ task automatic test_resets();
     first.radius[b] = 0;
   end
   apply(first);
-  for (int delay = 0; delay < 17; delay++) begin
+  for (int delay = -1; delay < 17; delay++) begin
     second = first.copy();
     for (int b = 0; b < BINS; b++) begin
       second.radius[b] = 7;
@@ -450,7 +525,18 @@ task automatic test_resets();
     end
     apply(first);
   end
+
+  // An APB reset clears the committed flag, so a later core reset leaves the core without a set until software
+  // commits, and the set it then commits holds the reset values.
+  apb_reset(4);
+  core_reset(8);
+  repeat (20) @(posedge apb_clk);
+  expect_status(3'b111, 3'b000, "after an APB reset and then a core reset");
+  pending = shadow.copy();
   queue_frame(PATTERN_RANDOM);
+  check_no_set(600);
+  commit();
+  queue_frame(PATTERN_SUBJECT);
   drain(50000);
 endtask
 
@@ -480,6 +566,7 @@ task automatic test_reset_min();
     apb_reset(4);
   join
   set_possible = 1'b0;
+  expect_status(3'b111, 3'b000, "after core and APB resets together");
   source_hold = 1'b0;
   settings = random_settings(24, 5);
   pending = settings.copy();
@@ -499,7 +586,7 @@ task automatic test_reset_min();
     fork
       begin
         apb_write(ADDR_CONTROL, 32'(1) << COMMIT_BIT);
-        wait_commit_done(done);
+        commit_end(done, 1'b1);
       end
       begin
         while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == ADDR_CONTROL)) begin
@@ -517,6 +604,29 @@ task automatic test_reset_min();
     queue_frame(PATTERN_RANDOM);
     drain(50000);
   end
+endtask
+
+// KNOWN CONTROL OUTPUTS
+// Meant for a four-state simulation, where every flop starts unknown. Resets at their minimum length, an idle time,
+// a commit and narrow frames with random ready, then each reset alone in mid-frame. The checks run in every edge
+// once the power-up resets have ended.
+task automatic test_xcheck();
+  power_up(8, 4);
+  all_ready(READY_RANDOM);
+  ready_percent = 60;
+  source_gap_percent = 20;
+  repeat (200) @(posedge core_clk);
+  apply(random_settings(8, 4));
+  queue_frame(PATTERN_RANDOM);
+  queue_frame(PATTERN_CORNERS);
+  drain(20000);
+  queue_frame(PATTERN_RANDOM);
+  wait_pixels(12);
+  core_reset(8);
+  queue_frame(PATTERN_RANDOM);
+  wait_pixels(12);
+  apb_reset(4);
+  drain(20000);
 endtask
 
 // CASES WRITTEN BY THE REFERENCE MODEL
