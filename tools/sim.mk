@@ -3,13 +3,14 @@ BENCH_SEED ?= 1
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload random stalls commit resets reset_min edges narrow cases
 BENCH_POPPY_RUNS ?= reset_min narrow edges
+RTL_DIR ?= rtl
 
-BENCH_RTL := rtl/common/bkh_pkg.sv $(filter-out rtl/common/bkh_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+BENCH_RTL := $(RTL_DIR)/common/bkh_pkg.sv $(filter-out $(RTL_DIR)/common/bkh_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*/*.sv)))
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv))
 BENCH_TB := tb/bkh_tb_ref.sv tb/bkh_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bkh_tb_tests.svh
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-poppy xcheck
 
 $(BENCH_DIR)/obj/Vbkh_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -54,3 +55,15 @@ bench-poppy: $(BENCH_DIR)/poppy.f
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Four-state run from unknown flops: the bench fails when a control output is unknown after the power-up resets.
+# RTL_DIR points it at another copy of the RTL.
+xcheck: $(BENCH_DIR)/poppy.f
+	@poppy sim -f $(BENCH_DIR)/poppy.f --top bkh_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+	  --build-threads $(BENCH_THREADS) +test=xcheck +seed=$(BENCH_SEED) +period_ns=0.888 \
+	  > $(BENCH_DIR)/poppy_xcheck.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/poppy_xcheck.log | tail -1); \
+	grep -E '^ERROR' $(BENCH_DIR)/poppy_xcheck.log | head -5; \
+	printf 'poppy xcheck     %s\n' "$${verdict:-NO VERDICT} (exit $$status)"; \
+	[ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]
