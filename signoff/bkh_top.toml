@@ -18,15 +18,15 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "bkh_slice"
-lef = "build/bkh_slice/place/bkh_slice.lef"
+lef = "build/bkh_slice/views/bkh_slice.lef"
 gds = "build/bkh_slice/final/bkh_slice.gds"
-lib = { slow = "build/bkh_slice/place/bkh_slice_SS.lib", typical = "build/bkh_slice/place/bkh_slice_TT.lib", fast = "build/bkh_slice/place/bkh_slice_FF.lib" }
+lib = { slow = "build/bkh_slice/views/bkh_slice_SS.lib", typical = "build/bkh_slice/views/bkh_slice_TT.lib", fast = "build/bkh_slice/views/bkh_slice_FF.lib" }
 
 [[macro]]
 name = "bkh_comp"
-lef = "build/bkh_comp/place/bkh_comp.lef"
+lef = "build/bkh_comp/views/bkh_comp.lef"
 gds = "build/bkh_comp/final/bkh_comp.gds"
-lib = { slow = "build/bkh_comp/place/bkh_comp_SS.lib", typical = "build/bkh_comp/place/bkh_comp_TT.lib", fast = "build/bkh_comp/place/bkh_comp_FF.lib" }
+lib = { slow = "build/bkh_comp/views/bkh_comp_SS.lib", typical = "build/bkh_comp/views/bkh_comp_TT.lib", fast = "build/bkh_comp/views/bkh_comp_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
