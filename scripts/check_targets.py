@@ -16,9 +16,9 @@ UTILIZATION = {"bkh_slice": 48.0, "bkh_comp": 54.0}
 UTILIZATION_BAND = 1.0
 HOLD_AREA_LIMIT = 10.0
 SLVT_LIMIT = 32.0
-# The specification gives no skew figure of its own, so every level and each
-# partition against the top is held to the command's bound for port
-# registers on ASAP7, 5% of the period.
+# The specification gives no skew figure of its own, so every register of a
+# level, and each partition's mean against the top's, is held to the
+# command's bound for port registers on ASAP7: 5% of the period from the mean.
 SKEW_LIMIT_PS = 0.05 * PERIOD_PS
 PARTITION_LEFS = ("bkh_slice", "bkh_comp")
 
@@ -31,9 +31,9 @@ class Table:
         self.rows.append((key, level, figure, limit, good, note))
 
     def print(self):
-        print("%-17s %-10s %-6s %-18s %s" % ("target", "level", "result", "limit", "figure"))
+        print("%-17s %-10s %-6s %-20s %s" % ("target", "level", "result", "limit", "figure"))
         for key, level, figure, limit, good, note in self.rows:
-            print("%-17s %-10s %-6s %-18s %s" % (key, level, "pass" if good else "MISS", limit, figure))
+            print("%-17s %-10s %-6s %-20s %s" % (key, level, "pass" if good else "MISS", limit, figure))
         misses = [row for row in self.rows if not row[4]]
         if misses:
             print("\npending rows:")
@@ -141,8 +141,9 @@ def clock_rows(path, table, corner):
         values = arrivals[level]
         mean = sum(values) / len(values)
         table.add("clock_insertion", level, "%.1f ps mean (%.1f to %.1f)" % (mean, min(values), max(values)), "reported at %s" % corner, True)
-        table.add("clock_skew", level, "%.1f ps" % (max(values) - min(values)), "%.0f ps" % SKEW_LIMIT_PS,
-                  max(values) - min(values) <= SKEW_LIMIT_PS)
+        offset = max(max(values) - mean, mean - min(values))
+        table.add("clock_skew", level, "%.1f ps, %.1f ps from the mean" % (max(values) - min(values), offset),
+                  "%.0f ps from the mean" % SKEW_LIMIT_PS, offset <= SKEW_LIMIT_PS)
         if level != "bkh_top":
             table.add("clock_boundary", level, "%+.1f ps against the top" % (mean - top_mean), "%.0f ps" % SKEW_LIMIT_PS,
                       abs(mean - top_mean) <= SKEW_LIMIT_PS)

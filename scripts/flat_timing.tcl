@@ -171,6 +171,31 @@ foreach check $checks {
     fail [format "%s worst slack %.1f ps" $name $worst]
   }
 }
+
+# BOUNDARIES
+# The worst path into and out of each partition, which no level's own run
+# times with the other level's cells and wires.
+foreach check $checks {
+  set name [expr {$check == "max" ? "setup" : "hold"}]
+  foreach partition $partitions {
+    set instance [lindex $partition 0]
+    foreach direction {input output} {
+      set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
+      set pins [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] {/(core_clk|scan_en)$}]
+      set paths [find_timing_paths -through [get_pins $pins] -path_delay $check -group_path_count 1]
+      set worst ""
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst == "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst != ""} {
+        puts $out [format "boundary %s %s %s %s %s %.1f" $mode $corner $name $instance $direction $worst]
+      }
+    }
+  }
+}
 close $out
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $report_stem.setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $report_stem.hold.rpt
