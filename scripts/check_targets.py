@@ -168,7 +168,7 @@ def main():
     lefs = read_lefs([path for path in view_lefs if os.path.exists(path)])
     designs = {level: check_floorplan.read_def(path) for level, path in defs.items()}
     figures = {level: layout_figures(level, design, lefs) for level, design in designs.items()}
-    stage_note = "" if arguments.stage == "routed" else "%s database" % arguments.stage
+    stage_note = "" if arguments.stage in ("routed", "signoff") else "%s database" % arguments.stage
 
     # UTILIZATION
     for level, target in UTILIZATION.items():
@@ -192,8 +192,13 @@ def main():
         share = 100.0 * level_figures["slvt"] / max(level_figures["cells"], 1)
         table.add("slvt_cells", level, "%.1f%% of %d cells" % (share, level_figures["cells"]), "%.0f%%" % SLVT_LIMIT, share <= SLVT_LIMIT, stage_note)
         share = 100.0 * level_figures["hold_area"] / max(level_figures["cell_area"], 1e-9)
-        note = stage_note if level_figures["holds_recorded"] else "no hold repair recorded"
-        table.add("hold_buffer_area", level, "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, note)
+        # Hold repair runs from the clock tree on, so a routed level without
+        # the flow's list of hold cells cannot be measured.
+        if level_figures["holds_recorded"] or arguments.stage == "placed":
+            table.add("hold_buffer_area", level, "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, stage_note)
+        else:
+            table.add("hold_buffer_area", level, "not measured", "%.0f%%" % HOLD_AREA_LIMIT, False,
+                      "no list of hold cells in build/%s" % level)
     if len(figures) == 3:
         share = 100.0 * totals["slvt"] / max(totals["cells"], 1)
         table.add("slvt_cells", "block", "%.1f%% of %d cells" % (share, totals["cells"]), "%.0f%%" % SLVT_LIMIT, share <= SLVT_LIMIT, stage_note)

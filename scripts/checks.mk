@@ -1,17 +1,23 @@
 include tools/checks.mk
 
 # OWN SIGN-OFF CHECKS
-# The checks take each level's routed netlist, parasitics and layout as the
-# sign-off run leaves them. Until the levels are routed, CHECKS_SOURCE=placed
-# takes the detailed placement with parasitics estimated from it.
+# CHECKS_SOURCE names the layouts that the checks take: signoff, the final
+# netlist and each corner's parasitics that a whole sign-off run leaves;
+# routed, the flow's own final netlist and extraction; placed, the detailed
+# placement with parasitics estimated from it, until the levels are routed.
 CHECKS_SOURCE ?= placed
 CHECKS_DIR ?= build/checks
 CHECK_LEVELS := bkh_slice bkh_comp bkh_top
 SIGNOFF_OUT ?= build/signoff
 
-ifeq ($(CHECKS_SOURCE),routed)
+ifeq ($(CHECKS_SOURCE),signoff)
 check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+check_def = build/$(1)/final/$(1).def
+CHECKS_ESTIMATED := 0
+else ifeq ($(CHECKS_SOURCE),routed)
+check_netlist = build/$(1)/final/$(1).v
+check_spef = build/$(1)/final/$(1).spef
 check_def = build/$(1)/final/$(1).def
 CHECKS_ESTIMATED := 0
 else
@@ -96,7 +102,7 @@ flat-timing: checks-inputs
 .PHONY: check-targets
 check-targets:
 	python3 scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call check_def,$(level))) \
-	  --stage $(CHECKS_SOURCE) $(if $(filter routed,$(CHECKS_SOURCE)),--clock-arrivals $(CHECKS_DIR)/flat/func_SS.clock.csv)
+	  --stage $(CHECKS_SOURCE) $(if $(filter routed signoff,$(CHECKS_SOURCE)),--clock-arrivals $(CHECKS_DIR)/flat/func_SS.clock.csv)
 
 # BAD INPUTS
 # Each check must fail on its bad input, so these targets pass only when it does.
