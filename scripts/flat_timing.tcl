@@ -100,25 +100,29 @@ if {[llength $partitions] != 5} {
   finish
 }
 
-# CONSTRAINTS
-# The top's constraints of the mode time the whole hierarchy. The partitions'
-# own constraints are not read, so the extra derate of the typical-only macros
-# is set here as each partition sets it.
-read_sdc $::env(CHECKS_SDC)
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-
 # PARASITICS
 read_spef $spef(bkh_top)
 foreach partition $partitions {
   lassign $partition instance master
   read_spef -path $instance $spef($master)
 }
+
+# CONSTRAINTS
+# The top's constraints of the mode time the whole hierarchy. Port budgets
+# follow the built tree, as in the flow after the tree. The partitions' own
+# constraints are not read, so the extra derate of the typical-only macros
+# is set here as each partition sets it.
 if {$estimated} {
   puts "note: parasitics estimated from placement and clocks ideal, since the levels are not routed"
 } else {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECKS_SDC)
+if {!$estimated} {
   set_propagated_clock [all_clocks]
 }
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # A driver without parasitics is allowed only where its net has no load or
 # holds a constant, as from a tie cell. Any other means a level was left out.
