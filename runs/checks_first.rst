@@ -56,6 +56,9 @@ top        106     256 to 414            80 slice, 16      pass
 The slice and compositor compile and run in about 1.5 minutes each, the
 whole top in about 7 minutes, on 4 threads.
 
+The first routed slice (the flow's final netlist of 00:02, with its clock
+tree, repair and hold buffers) also passed, 20 chains of 389 or 390 flops.
+
 Flat timing
 -----------
 
@@ -142,9 +145,11 @@ checks-bad``)::
 Not run
 -------
 
-- Nothing on routed levels. ``CHECKS_SOURCE=routed`` reads the netlists and
-  parasitics that a whole ``signoff run`` leaves in ``build/signoff/LEVEL``
-  and the DEF in ``build/LEVEL/final``. Neither exists yet.
+- Nothing on routed levels but the slice's scan shift. ``CHECKS_SOURCE=routed``
+  reads the flow's final netlists, extraction and DEFs in
+  ``build/LEVEL/final``, and ``CHECKS_SOURCE=signoff`` the netlists and
+  parasitics that a whole ``signoff run`` leaves in ``build/signoff/LEVEL``.
+  The top was not routed yet.
 - Clock skew and insertion delay, which need a built tree.
 - Hold in flat timing with propagated clocks. The placed run has ideal clocks.
 
