@@ -106,10 +106,14 @@ module comp_unit_tb;
   int      sent [LANES];
   int      received [LANES];
   int      waits [LANES];
+  int      clamped = 0;
 
   function automatic int over_field(int field, int channel, int coverage);
     longint sum;
     sum = longint'(channel) + (longint'(4096 - coverage) * field + 2048) / 4096;
+    if (sum > 65535) begin
+      clamped++;
+    end
     return (sum > 65535) ? 65535 : int'(sum);
   endfunction
 
@@ -127,7 +131,11 @@ module comp_unit_tb;
     int channel [3];
     coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : $urandom_range(0, 40));
     for (int c = 0; c < 3; c++) begin
-      if ($urandom_range(0, 9) == 0) begin
+      // Bright color over almost no coverage drives the running fields into saturation
+      if (kind == 3) begin
+        coverage = $urandom_range(0, 8);
+        channel[c] = 4095 - $urandom_range(0, 3);
+      end else if ($urandom_range(0, 9) == 0) begin
         channel[c] = $urandom_range(0, 4095);
       end else begin
         channel[c] = $urandom_range(0, coverage);
@@ -137,6 +145,8 @@ module comp_unit_tb;
   endfunction
 
   // One frame of one lane: rows of sweeps over a stripe of the given width
+  int forced_kind = -1;
+
   task automatic build_frame(int lane, int width, int rows, int max_sweeps);
     int acc [MAX_STRIPE_WIDTH][4];
     int sweeps;
@@ -147,10 +157,10 @@ module comp_unit_tb;
     int pixel [3];
     for (int y = 0; y < rows; y++) begin
       sweeps = $urandom_range(1, max_sweeps);
-      kind = $urandom_range(0, 3);
+      kind = (forced_kind >= 0) ? forced_kind : $urandom_range(0, 3);
       for (int s = 0; s < sweeps; s++) begin
         for (int x = 0; x < width; x++) begin
-          r.data = draw_result(kind == 3 ? $urandom_range(0, 2) : 0);
+          r.data = draw_result((kind == 3) ? $urandom_range(0, 2) : ((kind == 4) ? 3 : 0));
           r.first = (s == 0);
           r.last = (s == sweeps - 1);
           r.end_of_sweep = (x == width - 1);
@@ -287,6 +297,15 @@ module comp_unit_tb;
         build_frame(lane, widths[lane], 4, 3);
         build_frame(lane, widths[3 - lane], 3, 2);
       end
+    end else if (test == "saturate") begin
+      // More sweeps than bins, which only this bench can send, to reach the 16-bit clamp
+      gap_percent = 10;
+      stall_percent = 20;
+      forced_kind = 4;
+      widths = '{6, 7, 32, 33};
+      for (int lane = 0; lane < LANES; lane++) begin
+        build_frame(lane, widths[lane], 2, 40);
+      end
     end else if (test == "narrow") begin
       gap_percent = 20;
       stall_percent = 20;
@@ -348,6 +367,10 @@ module comp_unit_tb;
       failed = 1'b1;
     end
     $display("results %0d, pixels %0d %0d %0d %0d, cycles %0d", total_results, received[0], received[1], received[2], received[3], cycles);
+    if (test == "saturate" && clamped == 0) begin
+      $display("no running field reached the clamp");
+      failed = 1'b1;
+    end
     if (test == "throughput") begin
       $display("FIGURE lane_cycles_per_result %0.4f", real'(cycles) / real'(longest));
       if (cycles > longest + 64) begin
