@@ -9,11 +9,15 @@ read_constraints
 set_routing_layers -signal M2-$top_routing_layer($level) -clock M4-$top_routing_layer($level)
 set_wire_rc -clock -layer M5
 
+# OLD HOLD CELL LISTS
+file delete {*}[glob -nocomplain [file dirname $out_dir]/hold_cells_*.txt]
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. buffer_ports leaves out the
 # inputs held by case analysis in the functional constraints, which switch in
 # shift mode (scan_en, scan_in), so these get theirs one by one.
 buffer_ports -inputs -outputs
+set before_ports [inst_names]
 foreach port [all_inputs -no_clocks] {
   set net [[[block] findBTerm [get_full_name $port]] getNet]
   if {$net == "NULL"} {
@@ -27,6 +31,13 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+}
+# Setup repair took some of these out again while the scan ports were held
+# constant, so they are kept.
+foreach inst [[block] getInsts] {
+  if {![dict exists $before_ports [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 gather_region_cells
 detailed_placement
@@ -58,6 +69,7 @@ detailed_placement
 # The port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
+free_scan_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures

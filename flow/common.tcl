@@ -57,6 +57,27 @@ proc stage_dir {stage} {
   }
 }
 
+# The functional constraints hold scan_en and scan_in by case analysis. From
+# the tree on, repair sees them free, so that the scan enable tree meets its
+# slew limit and shift paths get their hold cells too.
+# The scan inputs then take the shift mode's hold budget from their chain's
+# clock, the last chains of the top being on apb_clk.
+proc free_scan_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  set inputs {}
+  foreach port [get_ports {scan_in[*]}] {
+    lappend inputs [get_full_name $port]
+  }
+  set inputs [lsort -dictionary $inputs]
+  set apb_inputs {}
+  if {$::level == "bkh_top"} {
+    set apb_inputs [lrange $inputs end-[expr {$::top_apb_chains - 1}] end]
+    set inputs [lrange $inputs 0 end-$::top_apb_chains]
+    set_input_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports $apb_inputs]
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $inputs]
+}
+
 proc load_stage {stage} {
   read_libraries
   read_db [stage_dir $stage]/$stage.odb
@@ -72,6 +93,7 @@ proc load_built_stage {stage} {
   read_db [stage_dir $stage]/$stage.odb
   set ::clock_tree_built 1
   read_constraints
+  free_scan_ports
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-$::top_routing_layer($::level) -clock M4-$::top_routing_layer($::level)

@@ -6,7 +6,8 @@ source $flow_dir/reports.tcl
 load_built_stage 7_detail_route
 
 # FILL
-# Every row gap gets a filler cell; taps stay where they are.
+# Every row gap gets a filler cell of its neighbours' threshold implant; taps
+# stay where they are.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -70,6 +70,49 @@ if {$staged == 0} {
 }
 puts "floorplan: $staged output stage registers held east of [format %.1f $stage_x] um"
 
+# The logic that serves only the output stages and the out* ports joins them,
+# cone by cone. Left outside, it stood along the region's west edge, and the
+# wires between it and its registers overflowed the horizontal layers there.
+for {set pass 0} {$pass < 32} {incr pass} {
+  set joined 0
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|TAP)} $master]} {
+      continue
+    }
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] != $inst} {
+          incr loads
+          if {[[$other getInst] getGroup] != $output_group} {
+            incr outside
+          }
+        }
+      }
+      foreach port [[$iterm getNet] getBTerms] {
+        incr loads
+        if {![string match out* [$port getName]]} {
+          incr outside
+        }
+      }
+    }
+    if {$loads > 0 && $outside == 0} {
+      $output_group addInst $inst
+      incr joined
+    }
+  }
+  incr staged $joined
+  if {$joined == 0} {
+    break
+  }
+}
+puts "floorplan: $staged output stage cells in all"
+
 # PINS
 # Result pins stand exactly above the result pins of each slice. Clock, reset
 # and scan come up the channels between the slices, and the outputs leave at

@@ -8,7 +8,7 @@ set reports [stage_dir 6_global_route]/reports
 file mkdir $reports
 
 # ROUTE
-set_global_routing_layer_adjustment M2-$top_routing_layer($level) $layer_adjustment
+set_global_routing_layer_adjustment M2-$top_routing_layer($level) $layer_adjustment($level)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
@@ -25,15 +25,19 @@ gather_region_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $post_tree_setup_margin
-set before_hold [inst_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-record_hold_cells $before_hold
-global_route -start_incremental
-gather_region_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+# Legalizing after a repair loses some of what it gained, so a second round
+# follows on the updated routes.
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $post_tree_setup_margin
+  set before_hold [inst_names]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  record_hold_cells $before_hold
+  global_route -start_incremental
+  gather_region_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing_$round.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -191,11 +191,18 @@ proc write_stage_reports {stage} {
 
 # PLACEMENT REGIONS
 # A region fences its own cells in and every other cell out. Tree, port and
-# repair buffers join no group, so a cell whose loads all belong to a region
-# (or are ports and macro pins inside it), or that takes a port inside it, is
-# added to the region's group and moved to its loads before legalizing. The
-# tree's upper levels follow their leaves pass by pass.
+# repair buffers join no group, so a buffer or inverter whose loads all belong
+# to a region (or are ports and macro pins inside it), or that takes a port
+# inside it, is added to the region's group and moved to its loads before
+# legalizing. The tree's upper levels follow their leaves pass by pass. Logic
+# stays where placement put it: pulling whole cones in crowded the region's
+# edge beyond what the horizontal layers carry.
+# Ports stand on the die edge, outside the core, so points are first brought
+# into the core.
 proc inside_boxes {boxes x y} {
+  set core [[block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
   foreach box $boxes {
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       return 1
@@ -265,7 +272,8 @@ proc gather_region_cells {} {
     for {set pass 0} {$pass < 16} {incr pass} {
       set found 0
       foreach inst [[block] getInsts] {
-        if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] != "PLACED"} {
+        if {[$inst getGroup] != "NULL" || [$inst getPlacementStatus] != "PLACED" ||
+            ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
           continue
         }
         set place [region_load_centroid $inst $group $boxes]

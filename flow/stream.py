@@ -1,3 +1,4 @@
+import os
 import sys
 
 import pya
@@ -6,12 +7,12 @@ import pya
 technology_file = tech
 def_file = layout_def
 gds_file = layout_gds
-lef_files = lefs.split()
+lef_files = [os.path.abspath(path) for path in lefs.split()]
 library_files = libraries.split()
 
 # READER SETUP
-# The platform's technology gives the layer map; every LEF is named here, so
-# the result does not depend on the folder the DEF lies in.
+# The platform's technology gives the layer map. Every LEF is named here with
+# its full path, since the reader takes relative paths from the DEF's folder.
 technology = pya.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options

@@ -18,7 +18,11 @@ set hold_margin 8
 set hold_buffer_percent 10
 
 # GLOBAL ROUTE
-set layer_adjustment 0.25
+# The compositor is a strip 37 um tall whose lanes all run east, so its
+# horizontal layers keep more of their tracks for global routing.
+set layer_adjustment(bkh_slice) 0.25
+set layer_adjustment(bkh_comp) 0.10
+set layer_adjustment(bkh_top) 0.25
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
