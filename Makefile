@@ -20,7 +20,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 SIGNOFF_CORES ?= 8
 .PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
 signoff-bench:
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants || exit 1; done
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants || exit 1; done
 
 # The placed slice is judged on its DEF; the compositor and top on their synthesized netlists.
 early-bkh_slice: $(SLICE_PLACED_DEF)

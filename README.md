@@ -24,7 +24,7 @@ whole sign-off run are open. Open sign-off items stand in `signoff/pending`.
 
     .ci/run          # installs what it uses, then runs: make ci
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on each level,
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on each level,
 the flow through global placement of `bkh_slice`, the equivalence check of
 that netlist against the RTL, `signoff run --early` on every level and the
 floorplan and scan check. Other targets: `make bench` (all testbench runs),
