@@ -176,3 +176,13 @@ $(foreach l,$(LAYOUT_LEVELS),$(eval route-$(l): build/bkh_$(l)/route/7_detail_ro
 $(foreach l,$(LAYOUT_LEVELS),$(eval final-$(l): build/bkh_$(l)/final/bkh_$(l).def))
 $(foreach l,$(LAYOUT_LEVELS),$(eval gds-$(l): build/bkh_$(l)/final/bkh_$(l).gds))
 $(foreach l,slice comp,$(eval views-$(l): $(foreach corner,SS TT FF,build/bkh_$(l)/views/bkh_$(l)_$(corner).lib)))
+
+# ROUTED PICTURES
+# The routed levels are drawn with their signal layers, the placed ones without.
+define routed_image_rule
+runs/images/$(1)_route.png: build/$(1)/final/$(1).def flow/image.tcl
+	FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place FLOW_DEF=$$< FLOW_IMAGE=$$@ FLOW_IMAGE_LAYERS="M4 M5 M7" \
+	  FLOW_IMAGE_WIDTH=$(if $(filter bkh_comp,$(1)),1100,380) FLOW_BLOCK_VIEWS="$(filter %.lef,$(FINAL_VIEWS_$(1)))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > build/$(1)/logs/image.log 2>&1
+endef
+$(foreach level,bkh_slice bkh_comp bkh_top,$(eval $(call routed_image_rule,$(level))))
