@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 -include flow/flow.mk
 include tools/tools.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
 # The flow target and files that CI takes from the layout rules.
 SLICE_PLACE_TARGET ?= place-slice
