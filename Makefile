@@ -39,3 +39,16 @@ ci:
 	$(MAKE) equiv-placed-slice
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+# SIGN-OFF OF EVERY LEVEL
+# Partitions first, since the top's run needs their passing runs and routed views.
+.PHONY: signoff layout
+layout:
+	$(MAKE) gds-slice gds-comp views-slice views-comp
+	$(MAKE) gds-top
+
+signoff: layout
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; done; \
+	$(MAKE) own-checks CHECKS_SOURCE=signoff || status=1; \
+	exit $$status
