@@ -33,13 +33,20 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
 }
 # Setup repair took some of these out again while the scan ports were held
-# constant, so they are kept.
+# constant, and at the top it moved the reset synchronizer back onto the
+# core_rst_n port net, so the scan port buffers and every port net are kept.
 foreach inst [[block] getInsts] {
   if {![dict exists $before_ports [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
-gather_region_cells
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
+gather_region_cells 1
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -62,7 +69,7 @@ foreach {sram net} $sram_clocks {
   puts "clock: [$sram getName] beside the leaf of $register"
   incr index
 }
-gather_region_cells
+gather_region_cells 1
 detailed_placement
 
 # TIMING REPAIR
@@ -75,12 +82,12 @@ estimate_parasitics -placement
 report_clock_tree_figures
 
 repair_timing -setup -setup_margin $post_tree_setup_margin
-gather_region_cells
+gather_region_cells 1
 detailed_placement
 set before_hold [inst_names]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-gather_region_cells
+gather_region_cells 1
 detailed_placement
 record_hold_cells $before_hold
 check_placement -verbose

@@ -19,7 +19,7 @@ puts "before repair on global routes"
 report_timing_figures
 
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin $route_slew_margin($level)
 global_route -start_incremental
 gather_region_cells
 detailed_placement
@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # follows on the updated routes.
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $post_tree_setup_margin
+  repair_timing -setup -setup_margin $route_setup_margin($level)
   set before_hold [inst_names]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   record_hold_cells $before_hold

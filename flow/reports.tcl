@@ -191,12 +191,13 @@ proc write_stage_reports {stage} {
 
 # PLACEMENT REGIONS
 # A region fences its own cells in and every other cell out. Tree, port and
-# repair buffers join no group, so a buffer or inverter whose loads all belong
-# to a region (or are ports and macro pins inside it), or that takes a port
-# inside it, is added to the region's group and moved to its loads before
-# legalizing. The tree's upper levels follow their leaves pass by pass. Logic
-# stays where placement put it: pulling whole cones in crowded the region's
-# edge beyond what the horizontal layers carry.
+# repair buffers join no group. A tree buffer whose loads all belong to a
+# region (or are macro pins inside it), a repair buffer between two of its
+# cells, and a buffer that takes a port inside it, are added to the region's
+# group and moved to their loads before legalizing; the tree's upper levels
+# follow their leaves pass by pass. The repeaters of a wire that comes from
+# outside stay out: pulled in, they collapsed onto the region's edge and left
+# the wire unbuffered.
 # Ports stand on the die edge, outside the core, so points are first brought
 # into the core.
 proc inside_boxes {boxes x y} {
@@ -246,6 +247,19 @@ proc region_load_centroid {inst group boxes} {
   return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
 }
 
+proc driven_from_group {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL" || [[$driver getInst] getGroup] != $group} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc port_inside {inst boxes} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
@@ -261,7 +275,11 @@ proc port_inside {inst boxes} {
   return {}
 }
 
-proc gather_region_cells {} {
+# With repeaters 0, the repeaters of wires from outside stay out (see above);
+# the tree stage takes them in once, since placement's repair put the scan
+# enable tree and the region's own repeaters outside, and the later repair on
+# routes buffers again whatever wire that leaves too long.
+proc gather_region_cells {{repeaters 0}} {
   foreach region [[block] getRegions] {
     set group [[block] findGroup [$region getName]]
     if {$group == "NULL"} {
@@ -276,7 +294,10 @@ proc gather_region_cells {} {
             ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
           continue
         }
-        set place [region_load_centroid $inst $group $boxes]
+        set place {}
+        if {$repeaters || [string match clkbuf* [$inst getName]] || [driven_from_group $inst $group]} {
+          set place [region_load_centroid $inst $group $boxes]
+        }
         if {$place == {} || ![inside_boxes $boxes {*}$place]} {
           set place [port_inside $inst $boxes]
         }

@@ -24,5 +24,16 @@ set layer_adjustment(bkh_slice) 0.25
 set layer_adjustment(bkh_comp) 0.10
 set layer_adjustment(bkh_top) 0.25
 
+# REPAIR ON GLOBAL ROUTES
+# The compositor's first routed run missed setup by 4 ps and the slew limit by
+# 21 ps on six long nets after extraction, so its repair on global routes
+# keeps more in hand.
+set route_setup_margin(bkh_slice) 10
+set route_setup_margin(bkh_comp) 20
+set route_setup_margin(bkh_top) 10
+set route_slew_margin(bkh_slice) 0
+set route_slew_margin(bkh_comp) 15
+set route_slew_margin(bkh_top) 0
+
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
