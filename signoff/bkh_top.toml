@@ -28,6 +28,29 @@ lef = "build/bkh_comp/views/bkh_comp.lef"
 gds = "build/bkh_comp/final/bkh_comp.gds"
 lib = { slow = "build/bkh_comp/views/bkh_comp_SS.lib", typical = "build/bkh_comp/views/bkh_comp_TT.lib", fast = "build/bkh_comp/views/bkh_comp_FF.lib" }
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "outside pins, asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_commit.acknowledge", "u_commit.configured"]
+reason = "the commit's four-phase request and acknowledge and the configured level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.width", "u_apb.height", "u_apb.g_threshold[*].value", "u_apb.g_bin[*].radius_value", "u_apb.g_bin[*].reciprocal_value"]
+to = ["u_commit.u_staging.*"]
+reason = "the shadow set is held stable while the request is up, and the staging set loads only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.g_bin[*].radius_value", "u_apb.g_bin[*].reciprocal_value"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the two APB chains end on scan_out pins, which the tester reads only in shift mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
