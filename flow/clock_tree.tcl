@@ -9,6 +9,18 @@ read_constraints
 set_routing_layers -signal M2-$top_routing_layer($level) -clock M4-$top_routing_layer($level)
 set_wire_rc -clock -layer M5
 
+# PLACEMENT REGIONS
+# A region fences its own cells in and every other cell out. It has done its
+# work once the cells are placed, so it is dissolved here, and the tree, port
+# and repair buffers can stand beside the cells they serve.
+foreach region [[block] getRegions] {
+  set group [[block] findGroup [$region getName]]
+  if {$group != "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # OLD HOLD CELL LISTS
 file delete {*}[glob -nocomplain [file dirname $out_dir]/hold_cells_*.txt]
 
@@ -46,7 +58,6 @@ foreach port [[block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
-gather_region_cells 1
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -69,7 +80,6 @@ foreach {sram net} $sram_clocks {
   puts "clock: [$sram getName] beside the leaf of $register"
   incr index
 }
-gather_region_cells 1
 detailed_placement
 
 # TIMING REPAIR
@@ -82,12 +92,10 @@ estimate_parasitics -placement
 report_clock_tree_figures
 
 repair_timing -setup -setup_margin $post_tree_setup_margin
-gather_region_cells 1
 detailed_placement
 set before_hold [inst_names]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-gather_region_cells 1
 detailed_placement
 record_hold_cells $before_hold
 check_placement -verbose

@@ -21,7 +21,6 @@ report_timing_figures
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin($level)
 global_route -start_incremental
-gather_region_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
@@ -34,7 +33,6 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   record_hold_cells $before_hold
   global_route -start_incremental
-  gather_region_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing_$round.rpt
 }
