@@ -1,9 +1,8 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by
-reviewers who had no part in it, and a second reading added five cases
-(rows 16 to 20). Each finding below was shown with a concrete failing case,
+Before design work the plan was reviewed against the requirements, and a
+second reading added five cases (rows 16 to 20). Each finding below was shown with a concrete failing case,
 and the plan and the specification were fixed.
 
 The last two columns name the test or run that covers the finding and its
