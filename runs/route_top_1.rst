@@ -98,6 +98,18 @@ The whole run, ``signoff run signoff/bkh_top.toml``::
             fail drop/VSS: 15.817 % (at most 2.5), 111 mV at u_comp (264.816, 232.052)
             note: static, with ideal supplies: VDD over its 11 pin shapes on M9; VSS over its 10 pin shapes on M9
     PASS  lvs          7 of 7 items passed, 615 s
+    FAIL  drc          3 of 4 items passed, 1002 s
+            fail rule/V7.M7.EN.1: 7 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+                 at (237.39, 263.06) in bkh_top, (231.63, 263.06) in bkh_top, (24.27, 263.06) in bkh_top and 4 more
+            note: the deck ran on 287 of the die's 1431 windows; --seed draws others
+    FAIL  levels       0 of 2 items passed, 0 s
+    figures: bench_row_cycles=4192 synth_cells=9923 die_area_um2=1.4026e+05 core_area_um2=1.3843e+05
+             cell_area_um2=2589.4 wire_length_um=1.7336e+05 power_mw=235.71 period_ns=0.888
+             setup_slack_ns=0.013513 hold_slack_ns=0.011018
+    SIGNOFF FAIL bkh_top (not signed off): 25 passed; failed: structure, ir, drc, levels, record
+
+Routing, macros, grid, clocks, gatesim, mutants, power (235.7 mW) and the
+timing checks passed.
 
 Causes and next steps
 ---------------------
@@ -105,11 +117,17 @@ Causes and next steps
 - ``structure``: the specification accepts ``s_pix_tlast`` and
   ``s_pix_tuser`` with each pixel but does not use them, so they need an
   ``[[allow]]`` entry with that reason in the top's configuration.
-- ``ir``: the drop is worst over the compositor, which hangs from the M9 mesh
-  through M7 straps one track wide (32 nm, every 5.8 um) between the reserved
-  tracks. Wider M7 landings that still keep off the reserved tracks, and the
-  bump positions as sources, are the next step for the top grid.
-- ``levels`` cannot pass while the compositor's own run fails (IR drop).
+- ``ir``: the top's own cells read 0.684 V at worst (2.3%) and the slices'
+  supply pins 0.688 to 0.691 V, but the compositor's pin 0.604 V. Its 59 mW
+  reach it from the M9 mesh through M7 straps one track wide (32 nm, every
+  5.8 um) between the reserved tracks, while the slices are fed over their
+  whole height. Wider M7 landings over the strip that still keep off the
+  reserved tracks, and the bump positions as sources, are the next step.
+- ``drc``: seven V7 vias on the top's M7 straps, all at y = 263.06 um under
+  the last M8 strap before the north edge, lack M7 enclosure; the straps are
+  one track wide, so the via needs its enclosure at the strap's ends.
+- ``levels`` cannot pass while the slice's run lacks its ``record`` row and
+  the compositor's fails on IR drop.
 
 Not checked
 -----------
