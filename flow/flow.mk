@@ -186,3 +186,8 @@ runs/images/$(1)_route.png: build/$(1)/final/$(1).def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > build/$(1)/logs/image.log 2>&1
 endef
 $(foreach level,bkh_slice bkh_comp bkh_top,$(eval $(call routed_image_rule,$(level))))
+
+# The same floorplan check on each routed level, fill left out.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(foreach level,bkh_slice bkh_comp bkh_top,build/$(level)/final/$(level).def)
+	for level in bkh_slice bkh_comp bkh_top; do python3 scripts/check_floorplan.py $$level --def build/$$level/final/$$level.def || exit 1; done

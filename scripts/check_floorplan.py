@@ -168,6 +168,8 @@ def check_utilization(report, design, lefs, settings, level):
     core_area = (box[2] - box[0]) * (box[3] - box[1])
     used = 0.0
     for component in design["components"].values():
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         width, height = lefs[component["master"]]["size"]
         used += width * height
     utilization = used / core_area
@@ -292,7 +294,8 @@ def is_repeater(master):
 def through_repeaters(design, lefs, index, net, wanted):
     """Nets reached from net through buffers and inverters, up to the first that holds a wanted pin."""
     frontier = [net]
-    for _ in range(16):
+    # A routed chain end can run through a long row of repeaters to its pin.
+    for _ in range(64):
         following = []
         for current in frontier:
             connections = design["nets"].get(current, [])
