@@ -82,5 +82,9 @@ Open
   run with ``--record`` writes.
 - The SRAM view is typical only, so every figure through the line buffer is
   an estimate.
+- The slice was routed before commits ``a810152`` and ``3ff89d9``, which keep
+  every port net through repair and dissolve placement regions (the slice
+  has none). A rebuild from a clean checkout takes the later scripts, and its
+  figures are not measured yet.
 - Hold has 8.9 ps at FF. The B0 figure of 10 ps is not met, and flat timing
   across the hierarchy may read a few picoseconds worse.
