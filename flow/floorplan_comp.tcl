@@ -38,8 +38,11 @@ lassign [die_box] die_lx die_ly die_ux die_uy
 # Lane s stands above slice s. Its even and odd macros stand back to back in
 # the middle of the lane against the north edge, the even one with its pins to
 # the west and the odd one mirrored with its pins to the east, so that the
-# lane's logic lies on both sides and under them.
-set macro_y [expr {$core_ly + floor(($core_uy - $core_ly - $macro_height) / $row_height) * $row_height}]
+# lane's logic lies on both sides and under them. Placing a macro moves its
+# pins onto the M4 tracks, up to half a track, so one M4 pitch is kept free
+# under the north edge.
+set m4_pitch 0.048
+set macro_y [expr {$core_ly + floor(($core_uy - $core_ly - $macro_height - $m4_pitch) / $row_height) * $row_height}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set middle [snap [expr {$lane * ($slice_die_width + $partition_gap) + $slice_die_width / 2}] $site_width]
   place_sram_at [lindex $macros [expr {2 * $lane}]] [expr {$middle - $macro_width}] $macro_y R0

@@ -3,10 +3,11 @@
 # outline allows for the growth from the scan netlist to routing. Placement
 # alone added 9% to the slice's scan cells and 21% to the compositor's, whose
 # output stages crowd the east end; the tree and hold repair come on top.
+# The routed compositor came out at 51.0% with 25% allowed, so it is allowed 15%.
 set utilization(bkh_slice) 0.48
 set utilization(bkh_comp) 0.54
 set routing_growth(bkh_slice) 0.15
-set routing_growth(bkh_comp) 0.25
+set routing_growth(bkh_comp) 0.15
 
 # SITE AND GRID STEPS
 set site asap7sc7p5t
@@ -28,6 +29,14 @@ set slice_pin_pitch 0.432
 # COMPOSITOR
 set comp_macro fakeram7_128x64
 set comp_min_rows_below_macros 10
+
+# PARTITION STRAPS
+# The compositor draws more power over less height than a slice, and its rails
+# dropped 0.58% between M5 straps 5.4 um apart, so its straps stand closer.
+set strap_pitch(bkh_slice,M5) 5.4
+set strap_pitch(bkh_slice,M6) 5.4
+set strap_pitch(bkh_comp,M5) 2.7
+set strap_pitch(bkh_comp,M6) 3.24
 
 # TOP
 set partition_gap 6.048
