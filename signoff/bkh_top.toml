@@ -51,6 +51,11 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "the two APB chains end on scan_out pins, which the tester reads only in shift mode"
 
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tlast", "s_pix_tuser"]
+reason = "the front end takes row and frame ends from WIDTH and HEIGHT, and the specification accepts these two with each pixel without using them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
