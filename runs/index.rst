@@ -20,8 +20,17 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``place_comp_1`` run 7     comp       22d7d99    detail place     +1.1       0           n/r     n/r       n/r    50.1% placed
 ``place_top_1`` first      top        3846942    detail place     -221.9     n/a         n/r     n/r       n/r    526 x 263 um
 ``place_top_1`` last       top        3846942    detail place     +26.1      0           n/r     n/r       n/r    530 x 265 um
+``route_slice_1``          slice      1e451b2    sign-off         +32.0      0           +8.9    0         0      47.3% routed
+``route_comp_1`` run 7     comp       3ff89d9    sign-off         +8.3       0           +11.3   0         0      51.0% routed
+``route_top_1``            top        3ff89d9    sign-off         +13.5      0           +11.0   397       7      529.6 x 264.8 um
+``checks_routed_1``        flat       64628c2    flat timing      +3.9       0           +4.1    n/r       n/r    all levels
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the
 record does not give. Synthesis slack is the unrepaired figure with ideal
-clocks and no wires.
+clocks and no wires. Routed rows give the whole sign-off run's setup slack at
+SS and hold slack at FF; the top's overflow counts tracks over the 25%
+adjusted capacity at global route, and detailed routing left no violation.
+The flat row is the project's own flat timing across the hierarchy
+(``make flat-timing CHECKS_SOURCE=routed``), worst hold being a top scan
+input into slice 2 in shift mode at FF.
