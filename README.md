@@ -8,17 +8,21 @@ built in ASAP7 for 1.125 GHz (888 ps) in three levels: the top `bkh_top`, four
 copies of the convolver slice `bkh_slice` (four 256x128 line buffer macros
 each) and the compositor `bkh_comp` (eight 128x64 accumulator macros).
 
-![Placed convolver slice](runs/images/bkh_slice_place.png)
+![Routed convolver slice](runs/images/bkh_slice_route.png)
 
-The slice after detailed placement: the four line buffer macros stand in a
-column on each side with their pins facing the logic (record
-`runs/place_slice_1.rst`, run 3).
+The routed slice: the four line buffer macros stand two in a column on each
+side with their pins facing the logic, stripe pins on the south edge and
+result pins on the north edge (record `runs/route_slice_1.rst`).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints, synthesis
-and placement of every level are in place; clock trees, routing, GDS and the
-whole sign-off run are open. Open sign-off items stand in `signoff/pending`.
+The design is **not signed off**. Every level has been taken to GDS and
+given a whole sign-off run. The slice passes every check but `record`; the
+compositor also fails its IR drop (0.58% against 0.5%), and the top its IR
+drop (13.7%), seven via enclosure markers and `levels`, which follows the
+partitions. Setup, hold, slew, clocks, LVS and routing pass at every level.
+Each miss stands in `signoff/pending` with its figure. The RTL is frozen at
+commit `a8d4d86` (`runs/rtl_freeze.rst`). The B0 change has not started.
 
 ## Test
 
@@ -36,23 +40,25 @@ floorplan and scan check. Other targets: `make bench` (all testbench runs),
 | target | required | measured | run, commit |
 |---|---|---|---|
 | row time, 1,024 columns, 16 bins | at most 4,192 cycles | 4,192 | testbench `test=workload`, 7a17ae2 |
-| slice cells (estimate) | about 23,000 | 23,211 | `runs/synth_first.rst`, aad5f8d |
-| compositor cells (estimate) | about 20,000 | 35,927 | `runs/synth_first.rst`, aad5f8d |
-| top cells (estimate) | about 8,000 | 9,602 | `runs/synth_first.rst`, aad5f8d |
-| setup at SS, placed, slice | within 5% of 888 ps | +31.9 ps | `runs/place_slice_1.rst` run 3 |
-| setup at SS, placed, compositor | within 5% of 888 ps | +1.1 ps | `runs/place_comp_1.rst` run 7, 22d7d99 |
-| setup at SS, placed, top | within 5% of 888 ps | +26.1 ps | `runs/place_top_1.rst`, 3846942 |
-| outline | twice as wide as tall | 529.63 x 264.82 um | `runs/place_top_1.rst` |
+| setup at SS, slice / compositor / top | 0 or better | +32.0 / +8.3 / +13.5 ps | whole sign-off, `route_*_1.rst` |
+| hold at SS and FF, 5 ps uncertainty | met | +8.9 / +11.3 / +11.0 ps | whole sign-off, `route_*_1.rst` |
+| flat timing across the hierarchy | met | setup +3.9 ps, hold +4.1 ps | `runs/checks_routed_1.rst`, 64628c2 |
+| data / clock transition | 150 / 60 ps | met (electrical, clocks pass) | whole sign-off, `route_*_1.rst` |
+| hold buffers | at most 10% of cell area | 1.7% / 2.0% / 6.6% of the top's own | `route_*_1.rst` |
+| SLVT cells | at most 32% | 0.8% / 1.4% / 0.1% | `route_*_1.rst` |
+| utilization, slice / compositor | 48% / 54% | 47.3% / 51.0% (compositor open) | `route_slice_1.rst`, `route_comp_1.rst` |
+| outline | twice as wide as tall | 529.6 x 264.8 um | `runs/route_top_1.rst` |
 | top channels | at most 12 um | 6.05 to 11.90 um | `runs/place_top_1.rst` |
-| utilization, slice / compositor | 48% / 54%, routed | 46.6% / 50.1% placed | place records above |
-| setup, hold, slew, IR, DRC, LVS | sign-off | not run | open |
+| static IR drop, slice / compositor / top | 0.5% / 0.5% / 2.5% | 0.34% / 0.58% / 13.7% (open) | whole sign-off, `route_*_1.rst` |
+| DRC, LVS | clean | slice and compositor clean; top 7 via markers (open), LVS clean | whole sign-off, `route_*_1.rst` |
+| cells, slice / compositor / top | about 23,000 / 20,000 / 8,000 | 23,211 / 35,927 / 9,602 | `runs/synth_first.rst`, aad5f8d |
 
-The figures come from the runs named, each recorded under `runs/` (table in
-`runs/index.rst`). Placement timing uses ideal clocks and placement
-parasitics, and every path through a macro rests on a typical-only view, so
-these are estimates. The compositor is 1.8 times its estimate because of the
-exact per-channel divider of the final pixel; it stays inside the planned
-bound of its sign-off configuration.
+The figures come from the runs named, each recorded under `runs/` with the
+commit of its netlist and scripts (table in `runs/index.rst`). Every path
+through a macro rests on a typical-only view, so those figures are estimates.
+The compositor is 1.8 times its cell estimate because of the exact
+per-channel divider of the final pixel; it stays inside the planned bound of
+its sign-off configuration.
 
 ## Layout of the repository
 
