@@ -46,10 +46,10 @@ not run.
        room, and writes take the free cycles.
      - test=workload prints ``row_cycles`` 4,192.0 for 1,024 columns and 16
        bins, and the slice's unit bench sees 176 sweeps of exactly 262 cycles.
-       The workload run prints the figure but does not fail above 4,192 by
-       itself. The assertion that no prefetch buffer runs empty during a sweep
-       is not written.
-     - figure met at ``9f821fd``, assertion planned
+       The workload run fails above 4,192 and checks every steady row
+       against the sweeps its window needs. The assertion that no prefetch
+       buffer runs empty during a sweep is not written.
+     - figure met and checked at ``ba4bc1e``, assertion planned
    * - 3
      - Reading one bank while writing the other holds only for an unbroken
        stream. A gap after back-pressure, an odd stripe (``WIDTH`` 1,020 gives
@@ -98,10 +98,10 @@ not run.
        The four-state runs test=narrow and test=edges start from unknown
        flops, and test=reset_min from a random state. Each checks that
        ``s_pix_tready``, every ``m_out<s>_tvalid`` and ``apb_pready`` are 0
-       in reset. A run that checks
-       every control output for unknown values after reset is not in the
-       committed bench.
-     - stall and four-state runs pass at ``9f821fd``, full unknown check planned
+       in reset. The four-state run test=xcheck (``make xcheck``) fails on any
+       control output that is unknown after reset, and failed once on a copy
+       of the RTL without one reset.
+     - passes at ``32ab1a0``
    * - 7
      - The request stayed up until the next frame, which may never come,
        and an APB reset in that window changed the shadow set while the core
@@ -124,11 +124,10 @@ not run.
      - Outlines come from the scan-swapped area with taps and the growth to
        routing that the first full pass measures. Utilization is judged on
        the final routed database.
-     - floorplan check on each placed level. Slice placement 1 passes all 22
-       items at 46.6%. The compositor placed at 50.1% but failed on 12 chains
-       of up to 576 flops, since raised to 16 chains and not placed again. The
-       routed levels are not built yet.
-     - placed slice passes, routed planned
+     - floorplan check on each placed and routed level, and the utilization
+       target of the own target check on the routed levels: slice 47.3%,
+       compositor 51.0%
+     - slice passes, compositor under its target and open
    * - 9
      - Rows in the top's channels beside partitions are too short for the
        tap command, so the front end, APB registers and skid buffers stood
@@ -185,9 +184,9 @@ not run.
        give every output 445 ps.
      - moderate
      - Every output, ``s_pix_tready`` included, has 445 ps.
-     - locked limits and the top's constraints, which top placement 1 met
-       with ideal clocks; the sign-off timing check
-     - constraints in place, sign-off planned
+     - locked limits and the top's constraints; the sign-off timing check on
+       the routed top
+     - passes (setup +13.5 ps, ``runs/route_top_1.rst``)
    * - 15
      - A partition fed over all its M6 pins needs far less than 1% drop,
        while the top carries the whole die from the bumps.
@@ -195,7 +194,7 @@ not run.
      - 0.5% to each partition and 2.5% to the top, with the top fed at the
        ISP's bump positions.
      - locked limits and the static IR check of sign-off
-     - limits in place, IR check planned
+     - slice passes at 0.34%; compositor 0.58% and top 13.7% open
    * - 16
      - White at matte 50 premultiplies to 201, while a bit-replicated 10-bit
        matte is 200. Color then exceeds coverage, the final quotient is
