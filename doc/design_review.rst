@@ -135,10 +135,10 @@ not run.
      - serious
      - A script puts a tap in every short row segment of the top.
      - floorplan check (a tap in every row piece) and ``signoff --early`` on
-       the placed top. CI runs the early check on the top's synthesized
-       netlist, which has no taps, and no record holds either result for the
-       placed top.
-     - planned
+       the placed top (``runs/early_top_1.rst``: every one of 13,068 cells
+       within reach of a tap). CI runs the early check on the top's
+       synthesized netlist, which has no taps.
+     - passes at ``527a24e``
    * - 10
      - One reciprocal scaled 10-bit color and 8-bit matte alike, so a full
        disc of matte 255 gave coverage 0.25.
