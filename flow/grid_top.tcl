@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 lassign [core_box] core_lx core_ly core_ux core_uy
 
 # M7 straps are one track wide and centred on free tracks, VDD and VSS one
-# reserved track apart.
+# reserved track apart. They reach the die edge, so that the V7 under the last
+# M8 strap keeps its M7 enclosure at their ends.
 set m7_strap 0.032
 set m7_free_track [expr {$m7_origin + $m7_pitch}]
 set m7_start [expr {$m7_free_track + ceil(($core_lx - $m7_free_track) / $free_period) * $free_period}]
@@ -22,20 +23,33 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing [expr {$free_period - $m7_strap}] -pitch [expr {30 * $free_period}] -offset [expr {$m7_start - $core_lx}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $bump_columns
+add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing [expr {$free_period - $m7_strap}] -pitch [expr {30 * $free_period}] -offset [expr {$m7_start - $core_lx}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 10 - 2.0}] -pitch [expr {$bump_pitch / 5}] -offset $bump_columns
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Their M6 pins meet the M7 straps that cross them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {bkh_slice bkh_comp} -halo $partition_halo
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells bkh_slice -halo $partition_halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# The compositor draws its 59 mW over a strip 37 um tall, and the core's
+# straps, 5.8 um apart, dropped 13.7% on the way to its pins. Over it, the
+# second free track of every period carries a strap, VDD and VSS in turn,
+# beside the core's straps on the first.
+set comp_box [[lindex $comps 0] getBBox]
+set comp_lx [ord::dbu_to_microns [$comp_box xMin]]
+set m7_second_track [expr {$m7_origin + 2 * $m7_pitch}]
+set comp_m7_start [expr {$m7_second_track + ceil(($comp_lx - $m7_second_track) / $free_period) * $free_period}]
+define_pdn_grid -name compositor -voltage_domains CORE -macro -cells bkh_comp -halo $partition_halo
+add_pdn_stripe -grid compositor -layer M7 -width $m7_strap -spacing [expr {$free_period - $m7_strap}] -pitch [expr {2 * $free_period}] -offset [expr {$comp_m7_start - $comp_lx}] -extend_to_boundary
+add_pdn_connect -grid compositor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid compositor -layers {M7 M8} -max_rows 19
 
 pdngen
 
