@@ -84,3 +84,115 @@ output_ns = [0.0, 2.25]
 synth = "build/bkh_top/synth/bkh_top.v"
 def = "build/bkh_top/final/bkh_top.def"
 gds = "build/bkh_top/final/bkh_top.gds"
+
+# ISP bumps over the block, from the floorplan's bump list by flow/power_sources.py
+[power]
+sources.VDD = [
+  ["M9", 15.000, 20.000],
+  ["M9", 15.000, 70.000],
+  ["M9", 15.000, 120.000],
+  ["M9", 15.000, 170.000],
+  ["M9", 15.000, 220.000],
+  ["M9", 65.000, 20.000],
+  ["M9", 65.000, 70.000],
+  ["M9", 65.000, 120.000],
+  ["M9", 65.000, 170.000],
+  ["M9", 65.000, 220.000],
+  ["M9", 115.000, 20.000],
+  ["M9", 115.000, 70.000],
+  ["M9", 115.000, 120.000],
+  ["M9", 115.000, 170.000],
+  ["M9", 115.000, 220.000],
+  ["M9", 165.000, 20.000],
+  ["M9", 165.000, 70.000],
+  ["M9", 165.000, 120.000],
+  ["M9", 165.000, 170.000],
+  ["M9", 165.000, 220.000],
+  ["M9", 215.000, 20.000],
+  ["M9", 215.000, 70.000],
+  ["M9", 215.000, 120.000],
+  ["M9", 215.000, 170.000],
+  ["M9", 215.000, 220.000],
+  ["M9", 265.000, 20.000],
+  ["M9", 265.000, 70.000],
+  ["M9", 265.000, 120.000],
+  ["M9", 265.000, 170.000],
+  ["M9", 265.000, 220.000],
+  ["M9", 315.000, 20.000],
+  ["M9", 315.000, 70.000],
+  ["M9", 315.000, 120.000],
+  ["M9", 315.000, 170.000],
+  ["M9", 315.000, 220.000],
+  ["M9", 365.000, 20.000],
+  ["M9", 365.000, 70.000],
+  ["M9", 365.000, 120.000],
+  ["M9", 365.000, 170.000],
+  ["M9", 365.000, 220.000],
+  ["M9", 415.000, 20.000],
+  ["M9", 415.000, 70.000],
+  ["M9", 415.000, 120.000],
+  ["M9", 415.000, 170.000],
+  ["M9", 415.000, 220.000],
+  ["M9", 465.000, 20.000],
+  ["M9", 465.000, 70.000],
+  ["M9", 465.000, 120.000],
+  ["M9", 465.000, 170.000],
+  ["M9", 465.000, 220.000],
+  ["M9", 515.000, 20.000],
+  ["M9", 515.000, 70.000],
+  ["M9", 515.000, 120.000],
+  ["M9", 515.000, 170.000],
+  ["M9", 515.000, 220.000],
+]
+sources.VSS = [
+  ["M9", 40.000, 20.000],
+  ["M9", 40.000, 70.000],
+  ["M9", 40.000, 120.000],
+  ["M9", 40.000, 170.000],
+  ["M9", 40.000, 220.000],
+  ["M9", 90.000, 20.000],
+  ["M9", 90.000, 70.000],
+  ["M9", 90.000, 120.000],
+  ["M9", 90.000, 170.000],
+  ["M9", 90.000, 220.000],
+  ["M9", 140.000, 20.000],
+  ["M9", 140.000, 70.000],
+  ["M9", 140.000, 120.000],
+  ["M9", 140.000, 170.000],
+  ["M9", 140.000, 220.000],
+  ["M9", 190.000, 20.000],
+  ["M9", 190.000, 70.000],
+  ["M9", 190.000, 120.000],
+  ["M9", 190.000, 170.000],
+  ["M9", 190.000, 220.000],
+  ["M9", 240.000, 20.000],
+  ["M9", 240.000, 70.000],
+  ["M9", 240.000, 120.000],
+  ["M9", 240.000, 170.000],
+  ["M9", 240.000, 220.000],
+  ["M9", 290.000, 20.000],
+  ["M9", 290.000, 70.000],
+  ["M9", 290.000, 120.000],
+  ["M9", 290.000, 170.000],
+  ["M9", 290.000, 220.000],
+  ["M9", 340.000, 20.000],
+  ["M9", 340.000, 70.000],
+  ["M9", 340.000, 120.000],
+  ["M9", 340.000, 170.000],
+  ["M9", 340.000, 220.000],
+  ["M9", 390.000, 20.000],
+  ["M9", 390.000, 70.000],
+  ["M9", 390.000, 120.000],
+  ["M9", 390.000, 170.000],
+  ["M9", 390.000, 220.000],
+  ["M9", 440.000, 20.000],
+  ["M9", 440.000, 70.000],
+  ["M9", 440.000, 120.000],
+  ["M9", 440.000, 170.000],
+  ["M9", 440.000, 220.000],
+  ["M9", 490.000, 20.000],
+  ["M9", 490.000, 70.000],
+  ["M9", 490.000, 120.000],
+  ["M9", 490.000, 170.000],
+  ["M9", 490.000, 220.000],
+]
