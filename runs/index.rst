@@ -24,6 +24,9 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``route_comp_1`` run 7     comp       3ff89d9    sign-off         +8.3       0           +11.3   0         0      51.0% routed
 ``route_top_1``            top        3ff89d9    sign-off         +13.5      0           +11.0   397       7      529.6 x 264.8 um
 ``checks_routed_1``        flat       64628c2    flat timing      +3.9       0           +4.1    n/r       n/r    all levels
+``route_slice_2``          slice      6d2638a    GDS, views       +23.2      0           +9.2    2         0      47.3% routed
+``route_comp_2``           comp       300f4da    sign-off         +30.5      0           +10.7   1         0      53.3% routed
+``route_top_2``            top        a37d5eb    sign-off         -8.6       -43         met     430       n/f    529.6 x 264.8 um
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the
@@ -33,4 +36,6 @@ SS and hold slack at FF; the top's overflow counts tracks over the 25%
 adjusted capacity at global route, and detailed routing left no violation.
 The flat row is the project's own flat timing across the hierarchy
 (``make flat-timing CHECKS_SOURCE=routed``), worst hold being a top scan
-input into slice 2 in shift mode at FF.
+input into slice 2 in shift mode at FF. The slice's second route is its
+rebuild on the committed scripts, timed by the flow, without a new sign-off
+run; ``n/f`` is a check that had not finished when the record was written.
