@@ -782,6 +782,11 @@ Outline of a partition
     follows from the area, rounded up to a pair of rows.
   - Margins. The placed slice leaves 1.4 points of its 48% for the clock
     tree and hold buffers, the compositor 3.9 points of its 54%.
+  - Second compositor route. The first routed compositor came out at
+    51.0%, since its output stages grew less once the placement region was
+    dissolved before the clock tree. With ``g`` at 0.15 its core is
+    505.0 x 35.1 um and it routes at 53.3%; the die keeps its size, and the
+    gap under the strip widens to 8.96 um (compositor route 2).
 
 Die
   The slice widths, the compositor height and the channel widths set the
