@@ -129,11 +129,10 @@ module comp_unit_tb;
   function automatic logic [RESULT_BITS-1:0] draw_result(int kind);
     int coverage;
     int channel [3];
-    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : $urandom_range(0, 40));
+    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : ((kind == 2) ? $urandom_range(0, 40) : $urandom_range(0, 8)));
     for (int c = 0; c < 3; c++) begin
       // Bright color over almost no coverage drives the running fields into saturation
       if (kind == 3) begin
-        coverage = $urandom_range(0, 8);
         channel[c] = 4095 - $urandom_range(0, 3);
       end else if ($urandom_range(0, 9) == 0) begin
         channel[c] = $urandom_range(0, 4095);
