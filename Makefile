@@ -19,6 +19,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 # SIGN-OFF GROUPS
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
 signoff-bench:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants || exit 1; done
@@ -49,6 +50,6 @@ layout:
 
 signoff: layout
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; done; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; done; \
 	$(MAKE) own-checks CHECKS_SOURCE=signoff || status=1; \
 	exit $$status

@@ -52,9 +52,21 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 2250 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# scan outputs
-set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan outputs, of which the last two end the APB chains
+set chain_count [llength [get_ports {scan_out[*]}]]
+set core_scan_out {}
+set apb_scan_out {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain < $chain_count - 2} {
+        lappend core_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend apb_scan_out "scan_out\[$chain\]"
+    }
+}
+set_output_delay {*}$core -max 445 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$apb -max 2250 [get_ports $apb_scan_out]
+set_output_delay {*}$apb -min 0 [get_ports $apb_scan_out]
 # The tester samples scan_out only in shift mode, so the chain ends are not timed here.
 set_false_path -to [get_ports {scan_out[*]}]
 

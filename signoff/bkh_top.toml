@@ -44,13 +44,6 @@ from = ["u_apb.width", "u_apb.height", "u_apb.g_threshold[*].value", "u_apb.g_bi
 to = ["u_commit.u_staging.*"]
 reason = "the shadow set is held stable while the request is up, and the staging set loads only on the synchronized request"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb.g_bin[*].radius_value", "u_apb.g_bin[*].reciprocal_value"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the two APB chains end on scan_out pins, which the tester reads only in shift mode"
-
 [[allow]]
 what = "unread_input"
 names = ["s_pix_tlast", "s_pix_tuser"]

@@ -30,10 +30,18 @@ set layer_adjustment(bkh_top) 0.25
 # keeps more in hand.
 set route_setup_margin(bkh_slice) 10
 set route_setup_margin(bkh_comp) 20
-set route_setup_margin(bkh_top) 10
+set route_setup_margin(bkh_top) 25
 set route_slew_margin(bkh_slice) 0
 set route_slew_margin(bkh_comp) 15
 set route_slew_margin(bkh_top) 0
+
+# Hold repair at the top keeps the setup margin in hand. Its second route put
+# nine hold buffers on a pixel input, whose capture flops are clocked 45 to
+# 60 ps ahead of the mean arrival that the input budget counts from, and missed
+# setup there by 8.6 ps at sign-off.
+set hold_setup_margin(bkh_slice) 0
+set hold_setup_margin(bkh_comp) 0
+set hold_setup_margin(bkh_top) 25
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
