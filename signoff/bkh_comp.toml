@@ -21,7 +21,7 @@ name = "fakeram_256x128"
 [[extra_bench]]
 top = "comp_unit_tb"
 files = ["tb/unit/comp_unit_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=narrow +seed=2", "+test=stall +seed=3", "+test=throughput +seed=4", "+test=reset +seed=5", "+test=saturate +seed=6"]
+plusargs = ["+test=random +seed=1", "+test=narrow +seed=2", "+test=stall +seed=3", "+test=throughput +seed=4", "+test=reset +seed=5", "+test=saturate +seed=6", "+test=decay +seed=7"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -13,7 +13,7 @@ verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-WI
 
 # Every test at every seed, each with its own random start state
 status=0
-for test in throughput random stall narrow reset saturate; do
+for test in throughput random stall narrow reset saturate decay; do
   for seed in $seeds; do
     log="$out/$test.$seed.log"
     "$out/comp_unit" +verilator+rand+reset+2 +verilator+seed+"$seed" +test="$test" +seed="$seed" > "$log" 2>&1 || true

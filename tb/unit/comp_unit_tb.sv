@@ -107,6 +107,7 @@ module comp_unit_tb;
   int      received [LANES];
   int      waits [LANES];
   int      clamped = 0;
+  int      clamp_shown = 0;
 
   function automatic int over_field(int field, int channel, int coverage);
     longint sum;
@@ -129,11 +130,13 @@ module comp_unit_tb;
   function automatic logic [RESULT_BITS-1:0] draw_result(int kind);
     int coverage;
     int channel [3];
-    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : ((kind == 2) ? $urandom_range(0, 40) : $urandom_range(0, 8)));
+    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : ((kind == 2) ? $urandom_range(0, 40) : ((kind == 3) ? $urandom_range(0, 8) : $urandom_range(1024, 3072))));
     for (int c = 0; c < 3; c++) begin
       // Bright color over almost no coverage drives the running fields into saturation
       if (kind == 3) begin
         channel[c] = 4095 - $urandom_range(0, 3);
+      end else if (kind == 4) begin
+        channel[c] = $urandom_range(0, coverage / 2);
       end else if ($urandom_range(0, 9) == 0) begin
         channel[c] = $urandom_range(0, 4095);
       end else begin
@@ -149,17 +152,31 @@ module comp_unit_tb;
   task automatic build_frame(int lane, int width, int rows, int max_sweeps);
     int acc [MAX_STRIPE_WIDTH][4];
     int sweeps;
+    int saturating;
     int kind;
     result_t r;
     int f;
     int fields [4];
     int pixel [3];
+    int clamped_before;
+    bit was_clamped [MAX_STRIPE_WIDTH][3];
     for (int y = 0; y < rows; y++) begin
       sweeps = $urandom_range(1, max_sweeps);
       kind = (forced_kind >= 0) ? forced_kind : $urandom_range(0, 3);
+
+      // Saturating layers, then dim partly transparent ones
+      if (kind == 5) begin
+        saturating = $urandom_range(17, 24);
+        sweeps = saturating + $urandom_range(3, 6);
+      end
+
       for (int s = 0; s < sweeps; s++) begin
         for (int x = 0; x < width; x++) begin
-          r.data = draw_result((kind == 3) ? $urandom_range(0, 2) : ((kind == 4) ? 3 : 0));
+          if (kind == 5) begin
+            r.data = draw_result((s < saturating) ? 3 : 4);
+          end else begin
+            r.data = draw_result((kind == 3) ? $urandom_range(0, 2) : ((kind == 4) ? 3 : 0));
+          end
           r.first = (s == 0);
           r.last = (s == sweeps - 1);
           r.end_of_sweep = (x == width - 1);
@@ -167,11 +184,18 @@ module comp_unit_tb;
           stimulus[lane].push_back(r);
           for (int i = 0; i < 4; i++) begin
             f = r.first ? 0 : acc[x][i];
+            clamped_before = clamped;
             fields[i] = over_field(f, int'(r.data[12*i +: 12]), int'(r.data[36 +: 12]));
+            if (i < 3) begin
+              was_clamped[x][i] = (r.first ? 1'b0 : was_clamped[x][i]) | (clamped != clamped_before);
+            end
           end
           if (r.last) begin
             for (int c = 0; c < 3; c++) begin
               pixel[c] = final_channel(fields[c], fields[3]);
+              if (was_clamped[x][c] && pixel[c] < 1023) begin
+                clamp_shown++;
+              end
             end
             expected[lane].push_back({10'(y), 10'(pixel[2]), 10'(pixel[1]), 10'(pixel[0]), r.end_of_sweep});
           end else begin
@@ -305,6 +329,16 @@ module comp_unit_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         build_frame(lane, widths[lane], 2, 40);
       end
+    end else if (test == "decay") begin
+      // A clamped field shows in a pixel only once later layers bring it back under the coverage
+      gap_percent = 10;
+      stall_percent = 20;
+      forced_kind = 5;
+      widths = '{5, 8, 17, 33};
+      for (int lane = 0; lane < LANES; lane++) begin
+        build_frame(lane, widths[lane], $urandom_range(2, 3), 1);
+        build_frame(lane, widths[3 - lane], $urandom_range(2, 3), 1);
+      end
     end else if (test == "narrow") begin
       gap_percent = 20;
       stall_percent = 20;
@@ -368,6 +402,10 @@ module comp_unit_tb;
     $display("results %0d, pixels %0d %0d %0d %0d, cycles %0d", total_results, received[0], received[1], received[2], received[3], cycles);
     if (test == "saturate" && clamped == 0) begin
       $display("no running field reached the clamp");
+      failed = 1'b1;
+    end
+    if (test == "decay" && clamp_shown == 0) begin
+      $display("no clamped field reached a pixel below full scale");
       failed = 1'b1;
     end
     if (test == "throughput") begin
