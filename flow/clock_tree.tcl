@@ -87,6 +87,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 free_scan_ports
+early_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures

@@ -70,12 +70,22 @@ proc free_scan_ports {} {
   }
   set inputs [lsort -dictionary $inputs]
   set apb_inputs {}
+  set early [expr {-$::scan_hold_allowance($::level)}]
   if {$::level == "bkh_top"} {
     set apb_inputs [lrange $inputs end-[expr {$::top_apb_chains - 1}] end]
     set inputs [lrange $inputs 0 end-$::top_apb_chains]
-    set_input_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports $apb_inputs]
+    set_input_delay {*}[at_mean_arrival apb_clk] -min $early [get_ports $apb_inputs]
   }
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $inputs]
+  set_input_delay {*}[at_mean_arrival core_clk] -min $early [get_ports $inputs]
+}
+
+# Inputs that flat timing reads earlier than the level does alone take a
+# hold allowance in repair.
+proc early_inputs {} {
+  set ports [get_ports -quiet $::early_input_ports($::level)]
+  if {[llength $ports] > 0} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::early_input_allowance($::level)}] $ports
+  }
 }
 
 proc load_stage {stage} {
@@ -94,6 +104,7 @@ proc load_built_stage {stage} {
   set ::clock_tree_built 1
   read_constraints
   free_scan_ports
+  early_inputs
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-$::top_routing_layer($::level) -clock M4-$::top_routing_layer($::level)

@@ -9,6 +9,28 @@ set clock_max_skew 30
 # PORTS
 set port_buffer BUFx3_ASAP7_75t_L
 
+# SCAN INPUTS
+# A slice's timing view is written in functional mode, so the top times no
+# shift path into it, and only flat timing sees them. Counted from the mean
+# arrival over every level's registers, a slice's scan inputs missed hold by
+# 2.9 ps there at FF into its gated window flops. The slice's own repair takes
+# its scan inputs 15 ps early.
+set scan_hold_allowance(bkh_slice) 15
+set scan_hold_allowance(bkh_comp) 0
+set scan_hold_allowance(bkh_top) 0
+
+# PORT INPUTS
+# Flat timing counts the top's inputs from the mean arrival over every level's
+# registers, which at FF comes about 30 ps ahead of the top's own, and read
+# 4.0 ps of hold missing from m_out*_tready into the output skid buffers. The
+# top's repair takes its stream inputs 12 ps early.
+set early_input_ports(bkh_slice) {}
+set early_input_ports(bkh_comp) {}
+set early_input_ports(bkh_top) {m_out*_tready s_pix_*}
+set early_input_allowance(bkh_slice) 0
+set early_input_allowance(bkh_comp) 0
+set early_input_allowance(bkh_top) 12
+
 # REPAIR AFTER THE TREE
 # Hold is repaired with a margin at SS and FF together, because flat timing
 # across the hierarchy reads a few picoseconds worse than each level alone.
