@@ -16,6 +16,9 @@ UTILIZATION = {"bkh_slice": 48.0, "bkh_comp": 54.0}
 UTILIZATION_BAND = 1.0
 HOLD_AREA_LIMIT = 10.0
 SLVT_LIMIT = 32.0
+ECO_TOUCH_LIMIT = 5.0  # B0 touches at most this share of each level's standard cells
+BUILD_SUFFIX = ""
+
 # The specification gives no skew figure of its own, so every register of a
 # level, and each partition's mean against the top's, is held to the
 # command's bound for port registers on ASAP7: 5% of the period from the mean.
@@ -62,10 +65,24 @@ def is_fill(master, lefs):
 
 def hold_cell_names(level):
     names = set()
-    for path in glob.glob(os.path.join(ROOT, "build", level, "hold_cells_*.txt")):
+    for path in glob.glob(os.path.join(ROOT, "build", level + BUILD_SUFFIX, "hold_cells_*.txt")):
         with open(path) as handle:
             names.update(line.strip() for line in handle if line.strip())
     return names
+
+
+def eco_cells_rows(level, table):
+    """Share of the A0 standard cells that the B0 ECO added, resized, moved or removed."""
+    path = os.path.join(ROOT, "build", level + "_b0", "eco_cells.txt")
+    if not os.path.exists(path):
+        table.add("eco_cells", level, "not measured", "%.0f%%" % ECO_TOUCH_LIMIT, False, "no " + path)
+        return
+    with open(path) as handle:
+        counts = dict(line.split() for line in handle if line.strip())
+    touched = sum(int(counts[key]) for key in ("added", "resized", "moved", "removed"))
+    share = 100.0 * touched / int(counts["start_cells"])
+    table.add("eco_cells", level, "%.2f%% (%d of %s)" % (share, touched, counts["start_cells"]),
+              "%.0f%%" % ECO_TOUCH_LIMIT, share <= ECO_TOUCH_LIMIT)
 
 
 def layout_figures(level, design, lefs):
@@ -155,7 +172,10 @@ def main():
     parser.add_argument("--clock-arrivals", help="register clock arrivals written by flat timing")
     parser.add_argument("--clock-corner", default="SS")
     parser.add_argument("--stage", default="routed", help="what the DEFs are, for the pending rows")
+    parser.add_argument("--stepping", default="a0", choices=("a0", "b0"), help="b0 reads the ECO's layouts and counts its changed cells")
     arguments = parser.parse_args()
+    global BUILD_SUFFIX
+    BUILD_SUFFIX = "_b0" if arguments.stepping == "b0" else ""
 
     defs = dict(entry.split("=", 1) for entry in arguments.defs)
     table = Table()
@@ -198,12 +218,17 @@ def main():
             table.add("hold_buffer_area", level, "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, stage_note)
         else:
             table.add("hold_buffer_area", level, "not measured", "%.0f%%" % HOLD_AREA_LIMIT, False,
-                      "no list of hold cells in build/%s" % level)
+                      "no list of hold cells in build/%s" % (level + BUILD_SUFFIX))
     if len(figures) == 3:
         share = 100.0 * totals["slvt"] / max(totals["cells"], 1)
         table.add("slvt_cells", "block", "%.1f%% of %d cells" % (share, totals["cells"]), "%.0f%%" % SLVT_LIMIT, share <= SLVT_LIMIT, stage_note)
         share = 100.0 * totals["hold_area"] / max(totals["cell_area"], 1e-9)
         table.add("hold_buffer_area", "block", "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, stage_note)
+
+    # B0 CHANGED CELLS
+    if arguments.stepping == "b0":
+        for level in sorted(defs):
+            eco_cells_rows(level, table)
 
     # FLOORPLAN ITEMS
     for level, path in sorted(defs.items()):

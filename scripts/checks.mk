@@ -5,20 +5,31 @@ include tools/checks.mk
 # netlist and each corner's parasitics that a whole sign-off run leaves;
 # routed, the flow's own final netlist and extraction; placed, the detailed
 # placement with parasitics estimated from it, until the levels are routed.
+# CHECKS_STEPPING b0 takes the ECO's routed layouts and reads its targets on
+# top of each mode's constraints.
 CHECKS_SOURCE ?= placed
-CHECKS_DIR ?= build/checks
+CHECKS_STEPPING ?= a0
 CHECK_LEVELS := bkh_slice bkh_comp bkh_top
 SIGNOFF_OUT ?= build/signoff
+ifeq ($(CHECKS_STEPPING),b0)
+CHECKS_DIR ?= build/checks_b0
+stepping_suffix := _b0
+CHECKS_EXTRA_SDC := eco/b0.sdc
+else
+CHECKS_DIR ?= build/checks
+stepping_suffix :=
+CHECKS_EXTRA_SDC :=
+endif
 
 ifeq ($(CHECKS_SOURCE),signoff)
-check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
-check_def = build/$(1)/final/$(1).def
+check_netlist = $(SIGNOFF_OUT)/$(1)$(stepping_suffix)/layout/final.v
+check_spef = $(SIGNOFF_OUT)/$(1)$(stepping_suffix)/parasitics/$(2).spef
+check_def = build/$(1)$(stepping_suffix)/final/$(1).def
 CHECKS_ESTIMATED := 0
 else ifeq ($(CHECKS_SOURCE),routed)
-check_netlist = build/$(1)/final/$(1).v
-check_spef = build/$(1)/final/$(1).spef
-check_def = build/$(1)/final/$(1).def
+check_netlist = build/$(1)$(stepping_suffix)/final/$(1).v
+check_spef = build/$(1)$(stepping_suffix)/final/$(1).spef
+check_def = build/$(1)$(stepping_suffix)/final/$(1).def
 CHECKS_ESTIMATED := 0
 else
 check_netlist = $(CHECKS_DIR)/placed/$(1)/$(1).v
@@ -81,7 +92,7 @@ flat_inputs = $(foreach level,$(CHECK_LEVELS),CHECKS_NETLIST_$(level)=$(call che
 
 # $(call flat_timing_command,MODE,CORNER,REPORT[,OTHER INPUTS])
 flat_timing_command = rm -f $(3).txt; $(call flat_inputs,$(1),$(2)) CHECKS_MODE=$(1) CHECKS_CORNER=$(2) \
-	CHECKS_SDC=constraints/bkh_top.$(1).sdc CHECKS_ESTIMATED=$(CHECKS_ESTIMATED) CHECKS_REPORT=$(3).txt $(4) \
+	CHECKS_SDC=constraints/bkh_top.$(1).sdc CHECKS_EXTRA_SDC=$(CHECKS_EXTRA_SDC) CHECKS_ESTIMATED=$(CHECKS_ESTIMATED) CHECKS_REPORT=$(3).txt $(4) \
 	$(PNR) -threads 1 -exit scripts/flat_timing.tcl > $(3).log 2>&1
 
 .PHONY: flat-timing
@@ -102,7 +113,7 @@ flat-timing: checks-inputs
 .PHONY: check-targets
 check-targets:
 	python3 scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call check_def,$(level))) \
-	  --stage $(CHECKS_SOURCE) $(if $(filter routed signoff,$(CHECKS_SOURCE)),--clock-arrivals $(CHECKS_DIR)/flat/func_SS.clock.csv)
+	  --stage $(CHECKS_SOURCE) --stepping $(CHECKS_STEPPING) $(if $(filter routed signoff,$(CHECKS_SOURCE)),--clock-arrivals $(CHECKS_DIR)/flat/func_SS.clock.csv)
 
 # BAD INPUTS
 # Each check must fail on its bad input, so these targets pass only when it does.
@@ -120,6 +131,8 @@ flat-timing-bad: checks-inputs
 	grep -h -E '^(FAIL|flat timing)' $(BAD_DIR)/flat_missing.log
 	! ( $(call flat_timing_command,func,SS,$(BAD_DIR)/flat_cut,CHECKS_SPEF_bkh_comp=$(BAD_DIR)/bkh_comp_cut.spef) )
 	grep -h -E '^(FAIL|flat timing)' $(BAD_DIR)/flat_cut.log
+	! ( $(call flat_timing_command,func,SS,$(BAD_DIR)/flat_slew,CHECKS_EXTRA_SDC=tests/cases/bad_inputs/tight_transition.sdc) )
+	grep -h -E '^(FAIL|flat timing)' $(BAD_DIR)/flat_slew.log
 
 check-targets-bad:
 	@mkdir -p $(BAD_DIR)
@@ -130,11 +143,13 @@ check-targets-bad:
 checks-bad: scan-shift-bad flat-timing-bad check-targets-bad
 
 # ALL OWN CHECKS
-# The four-state run after reset is the bench's xcheck, from tools/sim.mk.
+# The four-state run after reset is the bench's xcheck, from tools/sim.mk. It
+# runs the RTL, which B0 leaves as it is.
+OWN_CHECKS := scan-shift flat-timing check-targets $(if $(filter b0,$(CHECKS_STEPPING)),,xcheck)
 .PHONY: own-checks
 own-checks:
 	@status=0; \
-	for check in scan-shift flat-timing check-targets xcheck; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

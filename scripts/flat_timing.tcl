@@ -43,7 +43,11 @@ foreach level $levels {
     }
   }
 }
-foreach file [list $::env(CHECKS_SDC)] {
+set sdc_files [list $::env(CHECKS_SDC)]
+if {[info exists ::env(CHECKS_EXTRA_SDC)] && $::env(CHECKS_EXTRA_SDC) != ""} {
+  lappend sdc_files $::env(CHECKS_EXTRA_SDC)
+}
+foreach file $sdc_files {
   if {![file exists $file]} {
     fail "missing constraints $file"
   }
@@ -117,7 +121,9 @@ if {$estimated} {
 } else {
   set ::clock_tree_built 1
 }
-read_sdc $::env(CHECKS_SDC)
+foreach file $sdc_files {
+  read_sdc $file
+}
 if {!$estimated} {
   set_propagated_clock [all_clocks]
 }
@@ -174,6 +180,21 @@ foreach check $checks {
   if {$worst < 0} {
     fail [format "%s worst slack %.1f ps" $name $worst]
   }
+}
+
+# TRANSITIONS
+# The constraints' limits on data and clock nets, across every level.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_violations [regexp -all -line {\(VIOLATED\)\s*$} $slew_report]
+puts $out [format "transition %s %s %d" $mode $corner $slew_violations]
+puts [format "%s %s transition: %d pins over their limit" $mode $corner $slew_violations]
+if {$slew_violations > 0} {
+  fail "$slew_violations pins over their transition limit"
+  set handle [open $report_stem.transition.rpt w]
+  puts $handle $slew_report
+  close $handle
 }
 
 # BOUNDARIES
