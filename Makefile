@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 
 # The layout rules come first, since they name the files that the equivalence rules take.
 -include flow/flow.mk
+include eco/eco.mk
 include tools/tools.mk
 -include tools/sim.mk
 include scripts/checks.mk
@@ -19,6 +20,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 # SIGN-OFF GROUPS
 SIGNOFF_CORES ?= 8
+SIDE_SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
 signoff-bench:
@@ -42,14 +44,27 @@ ci:
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
 # SIGN-OFF OF EVERY LEVEL
-# Partitions first, since the top's run needs their passing runs and routed views.
+# Partitions first, since the top's run needs their passing runs and routed
+# views, and A0 ahead of the B0 ECO that starts from its routed layouts.
 .PHONY: signoff layout
 layout:
 	$(MAKE) gds-slice gds-comp views-slice views-comp
 	$(MAKE) gds-top
+	$(MAKE) eco
+
+# A0 and B0 run side by side, each level after level.
+SIGNOFF_LEVELS_a0 := $(LEVELS)
+SIGNOFF_LEVELS_b0 := $(addsuffix _b0,$(LEVELS))
+.PHONY: signoff-a0 signoff-b0
+signoff-a0 signoff-b0: signoff-%:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS_$*); do $(SIGNOFF) run signoff/$$level.toml -j $(SIDE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 || status=1; tail -3 build/signoff/$$level.log; done; \
+	exit $$status
 
 signoff: layout
+	@mkdir -p build/signoff
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; done; \
+	$(MAKE) -j2 -k signoff-a0 signoff-b0 || status=1; \
 	$(MAKE) own-checks CHECKS_SOURCE=signoff || status=1; \
+	$(MAKE) own-checks CHECKS_SOURCE=signoff CHECKS_STEPPING=b0 || status=1; \
 	exit $$status

@@ -1,0 +1,15 @@
+# B0 TARGETS
+# Hold repair aims past the 10 ps of uncertainty by the A0 margin, which
+# covers the few picoseconds that flat timing reads worse than each level.
+set eco_hold_margin(bkh_slice) 8
+set eco_hold_margin(bkh_comp) 8
+set eco_hold_margin(bkh_top) 8
+set eco_setup_margin(bkh_slice) 10
+set eco_setup_margin(bkh_comp) 10
+set eco_setup_margin(bkh_top) 15
+set eco_slew_margin(bkh_slice) 5
+set eco_slew_margin(bkh_comp) 5
+set eco_slew_margin(bkh_top) 5
+
+# CHANGED CELLS
+set eco_touch_limit_pct 5.0

@@ -1,0 +1,68 @@
+include = "signoff/bkh_slice.limits.toml"
+design = "designs/bkh_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bkh_slice.func.sdc", "eco/b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bkh_slice.shift.sdc", "eco/b0.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The top's testbench, which tests the slice where it stands, also holds the compositor's memories.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "st_ready"
+output_ns = [0.0, 0.661]  # wire back to the front end and its stall logic
+
+[[timing.port]]
+name = "st_*"
+input_ns = [0.0, 0.561]  # top register and up to 400 um of wire
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.461]  # 400 ps in the compositor and 61 ps of wire
+output_ns = [0.0, 0.461]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.561]  # the top's reset synchronizer and wire
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]  # the top's 3 ns scan budget plus the route across its channels
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.461]  # chain ends stay near their pins, like the result link
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# B0 is an ECO on the routed A0 layout: the tree, macros, pins and outline stay.
+[frozen]
+start = "build/bkh_slice/final/bkh_slice.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the production stepping's hold and transition targets, met by added, resized and re-thresholded cells alone"
+
+[files]
+synth = "build/bkh_slice/synth/bkh_slice.v"
+def = "build/bkh_slice_b0/final/bkh_slice.def"
+gds = "build/bkh_slice_b0/final/bkh_slice.gds"
