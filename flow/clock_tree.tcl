@@ -96,7 +96,7 @@ repair_timing -setup -setup_margin $post_tree_setup_margin
 detailed_placement
 set before_hold [inst_names]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin($level) -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
 detailed_placement
 record_hold_cells $before_hold
 check_placement -verbose

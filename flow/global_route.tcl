@@ -30,7 +30,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin($level)
   set before_hold [inst_names]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin($level) -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
   record_hold_cells $before_hold
   global_route -start_incremental
   detailed_placement

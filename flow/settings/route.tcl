@@ -34,9 +34,13 @@ set early_input_allowance(bkh_top) 12
 # REPAIR AFTER THE TREE
 # Hold is repaired with a margin at SS and FF together, because flat timing
 # across the hierarchy reads a few picoseconds worse than each level alone.
-# Hold cells may take at most a tenth of the cell area.
+# Hold cells may take at most a tenth of the cell area. The top keeps 8 ps
+# more, so that the B0 ECO, with 5 ps more hold uncertainty, changes under 4%
+# of its cells (with 8 ps it changed 5.5%).
 set post_tree_setup_margin 10
-set hold_margin 8
+set hold_margin(bkh_slice) 8
+set hold_margin(bkh_comp) 8
+set hold_margin(bkh_top) 16
 set hold_buffer_percent 10
 
 # GLOBAL ROUTE
