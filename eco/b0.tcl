@@ -9,7 +9,8 @@ proc is_standard_cell {inst} {
   if {[$master isBlock]} {
     return 0
   }
-  return [expr {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]}]
+  set name [$master getName]
+  return [expr {![string match FILLER* $name] && ![string match DECAP* $name] && $name != $::tap_master}]
 }
 
 # START

@@ -1,9 +1,11 @@
 # B0 TARGETS
-# Hold repair aims past the 10 ps of uncertainty by the A0 margin, which
-# covers the few picoseconds that flat timing reads worse than each level.
+# Hold repair aims past the 10 ps of uncertainty by the A0 margin in the
+# partitions, which covers the few picoseconds that flat timing reads worse
+# than each level. The top's A0 layout already keeps 16 ps, so its ECO aims
+# at 3 ps and stays inside its share of changed cells.
 set eco_hold_margin(bkh_slice) 8
 set eco_hold_margin(bkh_comp) 8
-set eco_hold_margin(bkh_top) 8
+set eco_hold_margin(bkh_top) 3
 set eco_setup_margin(bkh_slice) 10
 set eco_setup_margin(bkh_comp) 10
 set eco_setup_margin(bkh_top) 15
