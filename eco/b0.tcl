@@ -64,6 +64,34 @@ record_hold_cells $before_hold
 # Hold cells that drive long wires can break the transition limit again.
 repair_design -slew_margin $eco_slew_margin($level)
 
+# PORT NETS
+# Repair leaves the nets of input ports as they are, so a port whose wire
+# reaches its first cell too slowly gets a buffer at its pin.
+set slew_aim [expr {100.0 * (1.0 - $eco_slew_margin($level) / 100.0)}]
+foreach port [all_inputs -no_clocks] {
+  set bterm [[block] findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set slew 0.0
+  foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+  }
+  if {$slew <= $slew_aim} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  $net setDoNotTouch $kept
+  puts [format "port: %s read %.1f ps, buffered at its pin" [get_full_name $port] $slew]
+}
+
 # LEGALIZE
 # Cells that kept their size and place are locked, so that only new and
 # resized cells move.

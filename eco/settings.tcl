@@ -9,8 +9,10 @@ set eco_hold_margin(bkh_top) 3
 set eco_setup_margin(bkh_slice) 10
 set eco_setup_margin(bkh_comp) 10
 set eco_setup_margin(bkh_top) 15
+# The compositor's long lane nets read up to 19% slower at sign-off than in
+# the flow's extraction, so its transitions are repaired to 80 ps.
 set eco_slew_margin(bkh_slice) 5
-set eco_slew_margin(bkh_comp) 5
+set eco_slew_margin(bkh_comp) 20
 set eco_slew_margin(bkh_top) 5
 
 # CHANGED CELLS
