@@ -703,6 +703,27 @@ Inside a slice
   - Macro read: 240 ps clock-to-output, 4:1 slot select and up to 80 um of
     wire into the prefetch buffer, about 450 ps.
 
+Hold across the levels
+  Each level counts its port budgets from the mean clock arrival over its
+  own registers. Flat timing across the hierarchy counts them from the mean
+  over every level's registers, which at FF comes up to 30 ps ahead of the
+  top's own. A slice's timing view is also written in functional mode, so
+  the top times no shift path into a slice. The layout repair therefore
+  takes some inputs early when it repairs hold, and sign-off never sees
+  these allowances:
+
+  ================================  ======  =========================================
+  inputs                            early   flat miss without it (routed levels)
+  ================================  ======  =========================================
+  slice ``scan_in``                 15 ps   2.9 ps, shift at FF, into the gated
+                                            window flops
+  top ``m_out<s>_tready``,          12 ps   4.0 ps, functional at FF, into the
+  ``s_pix_*``                               output skid buffers
+  ================================  ======  =========================================
+
+  The top's hold repair keeps 25 ps of setup in hand, since hold cells on a
+  pixel input once took it 8.6 ps past its budget at sign-off.
+
 Sizes
 -----
 
@@ -810,10 +831,44 @@ Scan chains
   The compositor's placed runs had 12 chains, with 576 flops on the
   longest, so it now has 16.
 
-B0 margin
-  The ECO may touch at most 5% of each level's standard cells. The count of
-  cells the ECO would touch at the B0 figures is open until the levels are
-  timed with a clock tree.
+B0 ECO
+  B0 raises the hold uncertainty from 5 to 10 ps and lowers the data
+  transition limit from 150 to 100 ps. It is a scripted stage on each
+  level's routed A0 layout, and the clock trees, macros, pins, outlines and
+  partition budgets stay as A0 built them.
+
+  - The stage reads each level's A0 constraints, then the B0 targets on top
+    of them, and the A0 layout's own parasitics at SS and FF.
+  - It repairs transitions, then setup, then hold 8 ps past the new
+    uncertainty in the partitions and 3 ps at the top, and transitions
+    once more, because hold cells on long wires can break the limit again.
+    No logic is rebuilt and no cell is removed. The compositor repairs its
+    transitions to 80 ps, since its long lane nets read up to 19% slower at
+    sign-off than in the flow's extraction.
+  - Repair leaves the nets of input ports alone, so each input port whose
+    wire reaches its first cell slower than that aim gets a buffer at its
+    pin (34 of the compositor's ``res3_*`` inputs).
+  - Cells that kept their size and place are locked while the new and
+    resized ones are legalized. Only the nets on changed cells are routed
+    again.
+  - The stage stops with an error when it changes more than 5% of the
+    level's standard cells, fill and taps not counted.
+  - The slice is changed once, and the top takes the B0 slice and
+    compositor views and layouts.
+
+  The top's A0 hold repair keeps a 16 ps margin. With the partitions' 8 ps
+  there and an 8 ps ECO margin, B0 changed 5.5% of the top's cells.
+
+  ===============  ===========  =====  =======  ===========
+  level            A0 cells     added  resized  changed
+  ===============  ===========  =====  =======  ===========
+  ``bkh_slice``    31,050       961    15       3.1%
+  ``bkh_comp``     47,004       1,191  270      3.1%
+  ``bkh_top``      16,497       223    28       1.5%
+  ===============  ===========  =====  =======  ===========
+
+  One cell of the top moved to make room. The counts are from the ECO's
+  own log (``build/LEVEL_b0/eco_cells.txt``).
 
 Estimates
   Areas and cell counts are exact for their netlists. Every timing figure
