@@ -1,3 +1,4 @@
+# Written by scripts/b0_configs.py from signoff/bkh_comp.toml: edit that file and run it again.
 include = "signoff/bkh_comp.limits.toml"
 design = "designs/bkh_comp.json"
 
@@ -21,7 +22,7 @@ name = "fakeram_256x128"
 [[extra_bench]]
 top = "comp_unit_tb"
 files = ["tb/unit/comp_unit_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=narrow +seed=2", "+test=stall +seed=3", "+test=throughput +seed=4", "+test=reset +seed=5", "+test=saturate +seed=6"]
+plusargs = ["+test=random +seed=1", "+test=narrow +seed=2", "+test=stall +seed=3", "+test=throughput +seed=4", "+test=reset +seed=5", "+test=saturate +seed=6", "+test=decay +seed=7"]
 
 [[inserted]]
 hold = { scan_en = 0 }
