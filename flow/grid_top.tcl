@@ -25,7 +25,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing [expr {$free_period - $m7_strap}] -pitch [expr {30 * $free_period}] -offset [expr {$m7_start - $core_lx}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 10 - 2.0}] -pitch [expr {$bump_pitch / 5}] -offset $bump_columns
+# Each bump feeds a single M9 strap, so the straps are wide. At 2 um the
+# compositor's VSS pin, midway between two VSS bump columns, dropped 2.55%;
+# at 3.9 um it dropped 4.05%, which was not traced.
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing [expr {$bump_pitch / 10 - 3.0}] -pitch [expr {$bump_pitch / 5}] -offset $bump_columns
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
