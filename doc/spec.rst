@@ -640,6 +640,14 @@ IR split
   so it gets 0.5%. The top carries the whole die from the bumps, so it gets
   2.5%. At the nominal 0.7 V these are 3.5 mV and 17.5 mV.
 
+Top drop
+  The worst point of the top is a compositor VSS pin in the middle of the
+  strip, midway between two VSS bump columns 50 um apart, so its current
+  crosses 25 um of the M8 and M9 mesh. With 2 um M9 straps it dropped 2.55%
+  (release run 1). The straps are 3 um wide now, which read 2.50% (VDD
+  2.30%) with the IR check alone. A 3.9 um strap read 4.05%, which we have
+  not traced.
+
 Timing budgets
 --------------
 

@@ -27,6 +27,21 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``route_slice_2``          slice      6d2638a    GDS, views       +23.2      0           +9.2    2         0      47.3% routed
 ``route_comp_2``           comp       300f4da    sign-off         +30.5      0           +10.7   1         0      53.3% routed
 ``route_top_2``            top        a37d5eb    sign-off         -8.6       -43         met     430       n/f    529.6 x 264.8 um
+``mutants_comp_1``         comp       c2b49bc    mutants          n/r        n/r         n/r     n/r       n/r    26 of 30 caught
+``route_top_3``            top        a50eab3    GDS              +32.7      0           +11.4   493       0      529.6 x 264.8 um
+``checks_routed_2`` A0     flat       5606501    flat timing      +19.5      0           +6.0    n/r       n/r    all levels
+``checks_routed_2`` B0     flat       5606501    flat timing      +13.2      0           +5.6    n/r       n/r    all levels
+``eco_b0_1``               slice      5606501    ECO, GDS         +24.2      0           +9.7    n/r       0      3.1% changed
+``eco_b0_1``               comp       5606501    ECO, GDS         +13.2      0           +10.6   n/r       0      3.1% changed
+``eco_b0_1``               top        5606501    ECO, GDS         +32.8      0           +10.6   n/r       0      1.5% changed
+``release_1``              slice      f0d15c5    sign-off, PASS   +47.6      0           +8.8    n/r       0      47.3% routed
+``release_1``              comp       f0d15c5    sign-off, PASS   +30.5      0           +10.7   n/r       0      53.3% routed
+``release_1``              top        f0d15c5    sign-off, ir     +39.6      0           +8.6    493       0      529.6 x 264.8 um
+``release_1`` B0           slice      f0d15c5    sign-off, PASS   +47.6      0           +9.2    n/r       0      47.6% routed
+``release_1`` B0           comp       f0d15c5    sign-off, mut.   +20.4      0           +10.5   n/r       0      53.8% routed
+``release_1`` B0           top        f0d15c5    sign-off, ir     +39.6      0           +10.3   n/r       0      529.6 x 264.8 um
+``release_1`` flat A0      flat       f0d15c5    flat timing      +25.4      0           +5.4    n/r       n/r    all levels
+``release_1`` flat B0      flat       f0d15c5    flat timing      +17.9      0           +3.4    n/r       n/r    all levels
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the
@@ -39,3 +54,7 @@ The flat row is the project's own flat timing across the hierarchy
 input into slice 2 in shift mode at FF. The slice's second route is its
 rebuild on the committed scripts, timed by the flow, without a new sign-off
 run; ``n/f`` is a check that had not finished when the record was written.
+Route 3 and the ECO rows are the flow's own final timing (B0 hold at 10 ps
+of uncertainty); the release rows are the whole sign-off of ``make signoff``
+from a clean checkout, whose stage column gives the verdict or the failed
+check, and the flat rows its own flat timing on sign-off's extraction.
