@@ -42,6 +42,8 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``release_1`` B0           top        f0d15c5    sign-off, ir     +39.6      0           +10.3   n/r       0      529.6 x 264.8 um
 ``release_1`` flat A0      flat       f0d15c5    flat timing      +25.4      0           +5.4    n/r       n/r    all levels
 ``release_1`` flat B0      flat       f0d15c5    flat timing      +17.9      0           +3.4    n/r       n/r    all levels
+``route_top_4``            top        5f364ea    sign-off, PASS   +39.6      0           +8.6    n/r       0      529.6 x 264.8 um
+``route_top_4`` B0         top        5f364ea    sign-off, ir     +39.6      0           +10.3   n/r       0      529.6 x 264.8 um
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the

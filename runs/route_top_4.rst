@@ -37,11 +37,29 @@ Results
 On the working build of ``5f364ea``, whose partitions' whole sign-off runs
 gave SIGNOFF PASS (slice, compositor, slice B0, compositor B0):
 
-- ``bkh_top``: the whole run passed every check, and the IR drop on VSS
-  was 2.497%, but the run failed ``ir`` because ``signoff/pending`` still
-  held the row for it when the run started. SECONDRUN
+- ``bkh_top``: a first whole run started before the partitions' runs had
+  finished, so ``levels`` found no run for the slice's GDS and the power
+  figure left the partitions out. The IR drop on VSS was 2.497%, and
+  ``ir`` failed only because ``signoff/pending`` still held the row for it
+  when the run started. The second whole run, with the row gone and the
+  partitions' passing runs in place::
+
+      PASS  ir           2 of 2 items passed, 765 s
+      SIGNOFF PASS bkh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Setup +39.6 ps at SS, hold +8.6 ps at FF, power 236.05 mW, and ``record``
+  within 2% of the release run's figures.
 - ``bkh_top_b0``: 2.5044% on VSS (17.5 mV) against 2.5%, which stays open.
-  B0's hold and transition cells add about 0.01%. TOPB0RUN
+  B0's hold and transition cells add about 0.01%.
+
+  ::
+
+      OPEN  ir           1 of 2 items passed, 623 s
+              fail drop/VSS: 2.5044 % (at most 2.5), 17.5 mV at u_comp (264.816, 233.588)
+      SIGNOFF OPEN bkh_top_b0 (not signed off): 30 passed; open: ir
+
+  Every other check passed, ``levels`` included, now that the compositor's
+  B0 run passes.
 
 Open
 ----
