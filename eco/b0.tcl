@@ -67,7 +67,7 @@ repair_design -slew_margin $eco_slew_margin($level)
 # PORT NETS
 # Repair leaves the nets of input ports as they are, so a port whose wire
 # reaches its first cell too slowly gets a buffer at its pin.
-set slew_aim [expr {100.0 * (1.0 - $eco_slew_margin($level) / 100.0)}]
+set slew_aim [expr {$eco_transition_limit * (1.0 - $eco_slew_margin($level) / 100.0)}]
 foreach port [all_inputs -no_clocks] {
   set bterm [[block] findBTerm [get_full_name $port]]
   set net [$bterm getNet]

@@ -14,6 +14,7 @@ set eco_setup_margin(bkh_top) 15
 set eco_slew_margin(bkh_slice) 5
 set eco_slew_margin(bkh_comp) 20
 set eco_slew_margin(bkh_top) 5
+set eco_transition_limit 100  ;# data limit of eco/b0.sdc, for the port nets that repair leaves alone
 
 # CHANGED CELLS
 set eco_touch_limit_pct 5.0

@@ -39,8 +39,8 @@ configurations and then the project's own checks.
 - Own checks in the release run, on sign-off's netlists and parasitics: scan shift passes
   through all 106 chains, the four-state run passes, and 47 of 47 targets
   (50 of 50 in B0) pass. Flat timing meets setup and hold in every mode and
-  corner, but fails on nine to ten pins of the top's clock tree, which read
-  up to 72.5 ps at SS against the 60 ps clock limit.
+  corner, but fails on ten pins of the top's clock tree at SS (three at
+  FF), which read up to 72.5 ps against the 60 ps clock limit.
 - Each miss stands in `signoff/pending` with its figure. The RTL is frozen at
   commit `a8d4d86` (`runs/rtl_freeze.rst`).
 
