@@ -109,6 +109,42 @@ proc order_chain {flops} {
   return [concat $up $down]
 }
 
+# A flop's clock group is the net at its clock pin: a clock gate's output or
+# the clock itself, as synthesis left them before the tree.
+proc flop_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net == "NULL"} {
+    error "scan: [$inst getName] has no clock net"
+  }
+  return [$net getName]
+}
+
+# Each chain keeps its band of the core, and within it the flops of one
+# clock group follow one another, the groups from west to east by their mean
+# place, so that the chain passes from one group to the next only once. The
+# tree balances the registers of one group more closely than those of two
+# groups, whose clocks part at the trunk, so a step within a group needs no
+# hold cell.
+proc order_grouped_chain {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [flop_clock_net $flop] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set total 0.0
+    foreach flop $members {
+      set total [expr {$total + [inst_x $flop]}]
+    }
+    lappend keyed [list [expr {$total / [llength $members]}] $net]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[order_chain [dict get $groups [lindex $entry 1]]]
+  }
+  return $ordered
+}
+
 proc tie_off_net {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -159,7 +195,11 @@ proc stitch_scan_chains {chains_by_clock} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set first [expr {$chain * $total / $count}]
       set last [expr {($chain + 1) * $total / $count - 1}]
-      set members [order_chain [lrange $flops $first $last]]
+      if {$::scan_group_by_clock_net($::level)} {
+        set members [order_grouped_chain [lrange $flops $first $last]]
+      } else {
+        set members [order_chain [lrange $flops $first $last]]
+      }
       set scan_in [lindex $inputs $chain]
       set scan_out [string map {scan_in scan_out} $scan_in]
       set input_port [[block] findBTerm $scan_in]

@@ -59,6 +59,7 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``release_2`` B0           top        08bcec9    sign-off, PASS   +24.9      0           +1.5    n/r       0      3.8% changed
 ``release_2`` flat A0      flat       08bcec9    flat timing      +25.4      0           +8.2    n/r       n/r    all levels
 ``release_2`` flat B0      flat       08bcec9    flat timing      +14.0      0           +2.1    n/r       n/r    all levels
+``channel_top_1``          top        08bcec9    detail route     +40.4      0           +12.8   4         0      hold cells 7.4%
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the

@@ -160,3 +160,18 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# SOUTH CHANNEL OF THE TOP
+# Measurements, not checks: the cells and scan steps along the top's south
+# channel on one database, and the routed wires across the gcell edges that
+# global routing called over capacity, from the routed DEF.
+CHANNEL_DB ?= build/bkh_top/route/6_global_route.odb
+CHANNEL_DEF ?= build/bkh_top/route/7_detail_route.def
+CHANNEL_EDGES ?= 65.55,5.13,5.70 71.25,9.12,9.69 87.21,9.69,10.26
+.PHONY: channel-report
+channel-report:
+	@mkdir -p build/channel
+	FLOW_LEVEL=bkh_top FLOW_OUT=build/channel FLOW_SDC=constraints/bkh_top.func.sdc CHANNEL_DB=$(CHANNEL_DB) \
+	  $(PNR) -threads 1 -exit scripts/channel_cells.tcl > build/channel/cells.log 2>&1 || { tail -5 build/channel/cells.log; false; }
+	sed -n '/^x (um)/,$$p' build/channel/cells.log
+	python3 scripts/route_edge_usage.py $(CHANNEL_DEF) $(CHANNEL_EDGES)
