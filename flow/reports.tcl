@@ -86,8 +86,11 @@ proc inst_names {} {
   return $names
 }
 
-# Cells that hold repair added are listed per stage, so that their share of
-# the cell area can be read on the final layout.
+# Cells that hold repair added are listed per round, so that their share of
+# the cell area can be read on the final layout. Each round's list takes the
+# next free number: lists named by the second overwrote each other when two
+# rounds ended within one second, and the compositor's share read 0.84%
+# for 1.70%.
 proc record_hold_cells {before} {
   global out_dir
   set stage_dir [file dirname $out_dir]
@@ -97,7 +100,11 @@ proc record_hold_cells {before} {
       lappend added [$inst getName]
     }
   }
-  set file [open $stage_dir/hold_cells_[clock seconds].txt w]
+  set index 1
+  while {[file exists [format "%s/hold_cells_%02d.txt" $stage_dir $index]]} {
+    incr index
+  }
+  set file [open [format "%s/hold_cells_%02d.txt" $stage_dir $index] w]
   puts $file [join $added "\n"]
   close $file
   puts "hold: [llength $added] cells added"
