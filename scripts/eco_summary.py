@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Table of the B0 ECO per level, from a build folder.
+
+For each level it reads the ECO's cell counts (LEVEL_b0/eco_cells.txt),
+the flow's timing before and after the ECO and the hold cells' share of
+the cell area after it (LEVEL_b0/logs/eco.log, the figures printed before
+and after it) and the slowest data pin at SS in
+sign-off's whole runs of the A0 and B0 configurations
+(signoff/CONFIG/report.json, the electrical check). It prints two
+reStructuredText tables. A missing file, figure or item stops it.
+"""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ["bkh_slice", "bkh_comp", "bkh_top"]
+
+
+def fail(message):
+    sys.exit(f"eco_summary: {message}")
+
+
+def counts(build, level):
+    path = build / f"{level}_b0" / "eco_cells.txt"
+    if not path.is_file():
+        fail(f"no {path}")
+    found = {}
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if len(parts) != 2:
+            fail(f"{path}: unparsed line {line!r}")
+        found[parts[0]] = float(parts[1])
+    for key in ("start_cells", "added", "resized", "moved", "removed", "touched_pct"):
+        if key not in found:
+            fail(f"{path}: no {key}")
+    return found
+
+
+def timing(build, level):
+    path = build / f"{level}_b0" / "logs" / "eco.log"
+    if not path.is_file():
+        fail(f"no {path}")
+    phase = None
+    found = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("before the ECO"):
+            phase = "before"
+        elif line.startswith("after the ECO"):
+            phase = "after"
+        match = re.match(r"figure: (setup_wns_SS_ps|hold_wns_FF_ps|hold_cell_area_pct) (\S+)$", line)
+        if match and phase:
+            found[(phase, match.group(1))] = float(match.group(2))
+    for phase in ("before", "after"):
+        for key in ("setup_wns_SS_ps", "hold_wns_FF_ps"):
+            if (phase, key) not in found:
+                fail(f"{path}: no {key} {phase} the ECO")
+    if ("after", "hold_cell_area_pct") not in found:
+        fail(f"{path}: no hold_cell_area_pct after the ECO")
+    return found
+
+
+def slowest(build, config):
+    path = build / "signoff" / config / "report.json"
+    if not path.is_file():
+        fail(f"no {path}")
+    report = json.loads(path.read_text())
+    try:
+        items = report["checks"]["electrical"]["items"]
+    except KeyError:
+        fail(f"{path}: no electrical check")
+    for item in items:
+        if item.get("name") == "slew/func/SS":
+            match = re.search(r"worst (\S+) (\S+) ns", item.get("text", ""))
+            if not match:
+                fail(f"{path}: unparsed slew item {item.get('text')!r}")
+            return match.group(1), float(match.group(2)) * 1000, report.get("verdict")
+    fail(f"{path}: no slew/func/SS item")
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("build", type=Path)
+    args = parser.parse_args()
+
+    cells = []
+    slow = []
+    for level in LEVELS:
+        count = counts(args.build, level)
+        times = timing(args.build, level)
+        cells.append([f"``{level}``", f"{count['start_cells']:,.0f}", f"{count['added']:,.0f}",
+                      f"{count['resized']:,.0f}", f"{count['moved']:,.0f}", f"{count['removed']:,.0f}",
+                      f"{count['touched_pct']:.1f}%",
+                      f"{times[('before', 'setup_wns_SS_ps')]:+.1f} / {times[('after', 'setup_wns_SS_ps')]:+.1f}",
+                      f"{times[('before', 'hold_wns_FF_ps')]:+.1f} / {times[('after', 'hold_wns_FF_ps')]:+.1f}",
+                      f"{times[('after', 'hold_cell_area_pct')]:.1f}%"])
+        a0_pin, a0_ps, _ = slowest(args.build, level)
+        b0_pin, b0_ps, verdict = slowest(args.build, f"{level}_b0")
+        slow.append([f"``{level}``", f"{a0_ps:.1f} ps", f"``{a0_pin}``", f"{b0_ps:.1f} ps", f"``{b0_pin}``"])
+    print(table(["level", "A0 cells", "added", "resized", "moved", "removed", "changed",
+                 "setup SS, ps", "hold FF, ps", "hold cells"], cells))
+    print()
+    print(table(["level", "A0 slowest", "pin", "B0 slowest", "pin"], slow))
+
+
+if __name__ == "__main__":
+    main()
