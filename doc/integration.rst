@@ -201,7 +201,7 @@ both, shift     10 ns     scan shift with ``scan_en`` high
 
 Insertion delay from the ``core_clk`` pin to the register clock pins at SS,
 by the project's flat timing of sign-off's netlists and parasitics, late
-rising arrival (release run 2, A0):
+rising arrival (release 1.0, A0):
 
 ==================================  ========  ========  ========  ========
 clock pins                          min       mean      max       spread
@@ -223,7 +223,7 @@ slice 3                             583.9 ps  592.4 ps  603.4 ps  19.5 ps
   its tree to the ``core_clk`` and ``apb_clk`` pins and times the ports by
   the model.
 - Flat timing of all levels finds no clock pin over its 60 ps transition
-  limit at SS or FF in A0 or B0 (release run 2).
+  limit at SS or FF in A0 or B0 (release 1.0).
 
 Resets
 ------
@@ -297,7 +297,7 @@ The block requires of the chip:
   strap, and nowhere else.
 - The block has no pad cell of its own.
 
-Current and drop in the workload (release 2, TT, each level's design bench
+Current and drop in the workload (release 1.0, TT, each level's design bench
 workload at the signed-off period):
 
 =====================  ==========  ===================================
@@ -318,15 +318,15 @@ block, all levels      237.07 mW   339 mA (B0: 237.37 mW)
   on bumps and straps was not checked.
 
 Static drop inside the block, against 3% per rail, split 2.5% to the top
-and 0.5% to each partition (release 2):
+and 0.5% to each partition (release 1.0):
 
 =============  ===================  ===================
 level          VDD                  VSS
 =============  ===================  ===================
-top, A0        1.81% (12.7 mV)            2.15% (15.0 mV)
-top, B0        1.82% (12.7 mV)           2.15% (15.1 mV)
-slice          0.36%             0.36%
-compositor     0.30%             0.25%
+top, A0        1.81% (12.7 mV)      2.15% (15.0 mV)
+top, B0        1.82% (12.7 mV)      2.15% (15.1 mV)
+slice          0.36%                0.36%
+compositor     0.30%                0.25%
 =============  ===================  ===================
 
 - The top's worst point on both rails is the compositor's supply pin node

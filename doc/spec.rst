@@ -553,12 +553,12 @@ Floorplan
 
 The outlines are derived under Sizes. The figures of the die, the
 partitions and the channels are those of the release build of commit
-``08bcec9`` (release run 2), and every other figure names the record that
+``a434860`` (release 1.0), and every other figure names the record that
 gave it. Placement runs with ideal clocks and typical-only SRAM views, so its
 timing figures are estimates.
 
 Die and channels
-  - 529.63 x 264.82 um, twice as wide as tall (release run 2).
+  - 529.63 x 264.82 um, twice as wide as tall (release 1.0).
   - The four slices, each 122.26 x 194.94 um, stand in a row, all R0 with
     one LEF, 6.05 um apart. Slice ``s`` holds stripe ``s``.
   - The compositor is a strip of 507.17 x 37.26 um above them, with lane
@@ -608,7 +608,7 @@ Pins
   have since taken a synchronizer of their own (commit ``db63d01``), so the
   path is one flop and a gate at each edge. In the routed top the flow reads
   90.0 ps in hand at ``s_pix_tready`` and 96.9 ps at ``m_out1_tvalid``, the
-  worst of the four outputs, at SS (release run 2).
+  worst of the four outputs, at SS (release 1.0).
 
 Top channels
   - West: front end, APB registers and the configuration copy.
@@ -711,7 +711,7 @@ Top drop
   and the check feeds it at points one strap width apart along each strap,
   275 for VDD and 250 for VSS. The straps stay 3 um wide. The worst point is
   still the compositor's pins in the middle of the strip, at 2.15% on VSS
-  and 1.81% on VDD (release run 2). A 3.9 um strap had read 4.05% (top
+  and 1.81% on VDD (release 1.0). A 3.9 um strap had read 4.05% (top
   route 4). With it the check's solver links the nodes of each M8 strap
   along the strap, while at 3 um the links zig-zag between via rows, take
   almost no resistance and so leave out the M8 between the compositor and
@@ -807,7 +807,7 @@ Sizes
 
 Cell counts
   The first synthesis (commit ``aad5f8d``, first synthesis record) and the
-  synthesis of the release build of commit ``08bcec9`` (release run 2)
+  synthesis of the release build of commit ``a434860`` (release 1.0)
   against the plan. Counts include the macros and every buffer and
   inverter, and the top's release count includes its five partition
   instances.
@@ -871,7 +871,7 @@ Outline of a partition
   ==============  ========  ====  ====  =========  ================  ================  ======  ======
 
   - ``A``, the outlines and the last two columns are from the release
-    build of commit ``08bcec9`` (release run 2). The die adds a margin of
+    build of commit ``a434860`` (release 1.0). The die adds a margin of
     1.08 um on each side.
   - Growth. Placement alone added 140 um2 of taps and about 9% of repair to
     the slice (slice placement 1, run 1), and the clock tree and hold
@@ -897,15 +897,15 @@ Die
   The slice widths, the compositor height and the channel widths set the
   die, as derived under Floorplan. The channels take about 26,000 um2 of
   the die, against 1,711 um2 of the top's own synthesized cells and
-  2,895 um2 of its cells as routed (release run 2).
+  2,895 um2 of its cells as routed (release 1.0).
 
 Scan chains
   At most 500 flops per chain. The package declares 20 chains per slice,
   16 in the compositor, 8 in the top's core domain and 2 in its APB domain,
   106 pin pairs in all.
 
-  The chains as stitched in the release build of commit ``08bcec9``
-  (release run 2):
+  The chains as stitched in the release build of commit ``a434860``
+  (release 1.0):
 
   =================  ======  ======  ====================
   level              chains  flops   flops per chain
@@ -920,6 +920,15 @@ Scan chains
   longest, so it now has 16. The top's other 14 registers are synchronizer
   flops with an asynchronous clear, which the kit's scan flops lack, so they
   stay off the chains.
+
+  Each chain takes a band of its level, sorted by place, and runs up the
+  band's west half and down its east half. On the top that order steps
+  between two clock groups (the flops behind one clock gate, or on the
+  plain clock) on 1,272 of its 3,545 steps, and those steps carry 80% of the
+  top's hold cells. The flow can take one group after another within each
+  band; a trial cut the top's hold cells from 7.4% to 1.6% of its cell area
+  but left the tready ports' hold at +2.9 ps at FF, so the release keeps the
+  order by place (run record "South channel of the top, west end").
 
 B0 ECO
   B0 raises the hold uncertainty from 5 to 10 ps and lowers the data
@@ -961,7 +970,7 @@ B0 ECO
 
   No cell moved. The counts are from the ECO's own log
   (``build/LEVEL_b0/eco_cells.txt``) in the release build of commit
-  ``08bcec9`` (release run 2).
+  ``a434860`` (release 1.0).
 
 Estimates
   Areas and cell counts are exact for their netlists. Every timing figure

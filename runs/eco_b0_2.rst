@@ -36,8 +36,8 @@ most 5%). Setup and hold are before / after the ECO; the hold cells are
 their share of the cell area after it. Release run 2 read the compositor's
 share as 1.3% (0.84% in A0): two of its hold rounds ended within one
 second, and the list of one overwrote the other's. In this run every level
-kept all its lists (three in A0, four in B0), and the flow now numbers them
-in turn.
+kept all its lists (three in A0, four in B0), and since commit ``3a510f7``,
+after the release, the flow numbers them in turn.
 
 Slowest data pins
 -----------------

@@ -60,12 +60,23 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``release_2`` flat A0      flat       08bcec9    flat timing      +25.4      0           +8.2    n/r       n/r    all levels
 ``release_2`` flat B0      flat       08bcec9    flat timing      +14.0      0           +2.1    n/r       n/r    all levels
 ``channel_top_1``          top        08bcec9    detail route     +40.4      0           +12.8   4         0      hold cells 7.4%
+``eco_b0_2``               slice      a434860    ECO, GDS         +24.2      0           +9.7    n/r       0      3.1% changed
+``eco_b0_2``               comp       a434860    ECO, GDS         +13.2      0           +10.6   n/r       0      3.1% changed
+``eco_b0_2``               top        a434860    ECO, GDS         +19.6      0           +12.7   n/r       0      3.8% changed
+``release_1_0``            slice      a434860    sign-off, PASS   +47.6      0           +8.8    n/r       0      47.3% routed
+``release_1_0``            comp       a434860    sign-off, PASS   +30.5      0           +10.7   n/r       0      53.3% routed
+``release_1_0``            top        a434860    sign-off, PASS   +46.5      0           +6.8    4         0      529.6 x 264.8 um
+``release_1_0`` B0         slice      a434860    sign-off, PASS   +47.6      0           +9.2    n/r       0      3.1% changed
+``release_1_0`` B0         comp       a434860    sign-off, PASS   +20.4      0           +10.5   n/r       0      3.1% changed
+``release_1_0`` B0         top        a434860    sign-off, PASS   +24.9      0           +1.5    n/r       0      3.8% changed
+``release_1_0`` flat A0    flat       a434860    flat timing      +25.4      0           +8.2    n/r       n/r    all levels
+``release_1_0`` flat B0    flat       a434860    flat timing      +14.0      0           +2.1    n/r       n/r    all levels
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the
 record does not give. Synthesis slack is the unrepaired figure with ideal
 clocks and no wires. Routed rows give the whole sign-off run's setup slack at
-SS and hold slack at FF (release 2: the worst over modes and corners); the
+SS and hold slack at FF (release 2 and 1.0: the worst over modes and corners); the
 top's overflow counts tracks over the adjusted capacity at global route
 (25% of every layer until top clock 1, then 10% on M4 and M6 and 15% on
 M2), and detailed routing left no violation.

@@ -13,15 +13,27 @@ each) and the compositor `bkh_comp` (eight 128x64 accumulator macros).
 The routed block, 529.6 x 264.8 um, without its M8 and M9 power grid: four
 slices in a row with the compositor strip above them, the stripe buses and
 the `core_clk` trunk in the south channel, and the output buffers in the
-east channel (release run 2, commit `08bcec9`).
+east channel. It is the layout of release 1.0 (commit `a434860`), drawn
+from release run 2's build, whose layouts are the same byte for byte.
 
 ## Status
 
-The design is **signed off in A0 and B0** by release run 2: `make signoff`
-from a clean checkout of commit `08bcec9`, with nothing reused, gave
-SIGNOFF PASS for `bkh_slice`, `bkh_comp`, `bkh_top`, `bkh_slice_b0`,
-`bkh_comp_b0` and `bkh_top_b0`, and the project's own checks passed in both
-steppings (record `runs/release_2.rst`). `signoff/pending` is empty.
+Release 1.0 is commit `a434860`, and the design is **signed
+off in A0 and B0** by its release run (record `runs/release_1_0.rst`):
+
+- `make signoff` from a clean checkout of `a434860`, with nothing reused,
+  gave SIGNOFF PASS for `bkh_slice`, `bkh_comp`, `bkh_top`,
+  `bkh_slice_b0`, `bkh_comp_b0` and `bkh_top_b0`, and the project's own
+  checks passed in both steppings (scan shift through all chains, flat
+  timing, targets, the four-state run).
+- `signoff run --release` then gave SIGNOFF PASS on each of the six
+  configurations, with the release bars: the design benches alone catch
+  96.7%, 86.7% and 93.3% of the drawn mutants.
+- `make handoff` and `make check-handoff` built and checked the hand-off
+  views of A0 and B0 on the same build.
+- `signoff/pending` is empty.
+
+Behind the release:
 
 - The top's `core_clk` has a trunk and taps of its own, balanced to the
   partitions' insertion delay (specification, Top clock structure; record
@@ -35,23 +47,24 @@ steppings (record `runs/release_2.rst`). `signoff/pending` is empty.
   its inputs changes (`runs/builds_content_1.rst`). After a fresh checkout
   over a kept `build/`, `make layout eco` plans nothing.
 - `make handoff` builds the hand-off views for A0 and B0 and
-  `make check-handoff` checks them (`runs/handoff_1.rst`). On release run
-  2's build both passed in both steppings (`runs/release_2.rst`).
+  `make check-handoff` checks them (`runs/handoff_1.rst`).
+- The B0 ECO's record of the final layouts is `runs/eco_b0_2.rst`.
 - The RTL is frozen at commit `a8d4d86` (`runs/rtl_freeze.rst`).
 
-Open, each with its cause in the record named:
+Open items and known weaknesses, each with its cause in the record named:
 
-- Release 1.0. `signoff run --release` has not run on any configuration
-  of this commit, so no release is tagged. The design benches alone now meet the mutant bars (slice
-  96.7%, compositor 86.7%, top 93.3%; `runs/mutants_release_1.rst`).
-  The two tests that make the compositor's bench reach 26 of 30 drive more
-  sweeps per row than a slice sends, which the compositor's own
-  specification allows. From the top they cannot be reached, and the top's
-  bench catches 24 of 30 of the compositor's draw.
+- The compositor's bench reaches 26 of 30 of its drawn mutants with two
+  tests that drive more sweeps per row than a slice sends, which the
+  compositor's own specification allows. From the top they cannot be
+  reached, and the top's bench catches 24 of 30 of the compositor's draw
+  (`runs/mutants_release_1.rst`).
 - Global routing of the top ends with 4 tracks over the adjusted
-  capacity in the south channel's west end (apb and commit clock trees and
-  hold cells), all of which the detailed router found free; it should
-  start detailed routing with none.
+  capacity at the south channel's west end, where the APB register file
+  and the three commit sets sit with 1,300 hold cells and the repair
+  buffers of the APB write data. Detailed routing crossed those gcell
+  edges with 16 to 21 wires of 35.4 tracks and left no violation, but the
+  top should start detailed routing with no overflow
+  (`runs/channel_top_1.rst`).
 - The top's drop rests on the IR check's links along the M8 straps over
   the compositor, which count little of that M8 with 3 um M9 straps. In our
   own solve of the same network with those links in line, the pads read
@@ -59,8 +72,13 @@ Open, each with its cause in the record named:
   instead of at their centres, 1.74% (`runs/ir_top_1.rst`). The margin
   that sign-off shows is therefore not one we can vouch for.
 - The top's B0 hold is +1.5 ps in sign-off and +2.1 ps in flat timing (a
-  shift path at FF). The top's hold cells are 7.4% of its cell area (5.1%
-  with the stock tree), untraced.
+  shift path at FF).
+- The top's hold cells are 7.4% of its cell area (5.1% with the stock
+  tree), and 80% of them sit on scan steps between two clock groups (the
+  commit sets' and APB clock gates). Chains that take one clock group
+  after another within their band cut them to 1.6% in a trial, but left
+  the tready ports' hold at +2.9 ps at FF after detailed routing, so that
+  option of the flow is off (`runs/channel_top_1.rst`).
 
 ## Test
 
@@ -71,21 +89,24 @@ the flow through global placement of `bkh_slice`, the equivalence check of
 that netlist against the RTL, `signoff run --early` on every level and the
 floorplan and scan check. Other targets: `make bench` (all testbench runs),
 `make synth-slice|synth-comp|synth-top`, `make place-slice|place-comp|place-top`,
-`make equiv-slice|equiv-comp|equiv-top`, `make gds-slice|gds-comp|gds-top`
-and `make eco` (the B0 ECO on the routed A0 layouts). `make signoff` builds
+`make equiv-slice|equiv-comp|equiv-top`, `make gds-slice|gds-comp|gds-top`,
+`make eco` (the B0 ECO on the routed A0 layouts) and `make channel-report`
+(cells, scan steps and routed wires along the top's south channel). `make signoff` builds
 every level to GDS with the partition views, runs the B0 ECO, runs the whole
 sign-off on the A0 and B0 configurations side by side, and then the
 project's own checks for each (scan shift through every chain, flat timing,
 the targets that sign-off does not measure, the four-state run). It runs
-outside CI and took 1 h 57 min from a clean checkout. `make handoff` and
+outside CI and took 1 h 58 min from a clean checkout (release 1.0), and
+the six `signoff run --release` runs after it took 1 h 24 min (six at once
+ran out of memory, so they ran at most four at a time). `make handoff` and
 `make check-handoff` then build and check the hand-off views in
 `build/handoff/a0` and `build/handoff/b0`; `doc/integration.rst` gives chip
 integration what it needs.
 
 ## Targets against results
 
-A0 and B0 figures are from release run 2 (`make signoff` on a clean
-checkout of `08bcec9`: whole sign-off, and the project's own checks on
+A0 and B0 figures are from release 1.0 (`make signoff` on a clean
+checkout of `a434860`: whole sign-off, and the project's own checks on
 sign-off's extraction) unless the row names another run.
 
 | target | required | A0 measured | B0 measured |
@@ -97,7 +118,7 @@ sign-off's extraction) unless the row names another run.
 | data / clock transition | 150 / 60 ps (B0: 100 / 60 ps) | met at every level and in flat timing | met at every level and in flat timing |
 | clock skew, registers on port paths | 5% or 30 ps of the mean (ASAP7) | met at every level (`clocks`) | met at every level |
 | B0 changed cells | at most 5% of each level | n/a | 3.1% / 3.1% / 3.8% |
-| hold buffers | at most 10% of cell area | 1.7% / 0.8% / 7.4% (block 2.1%) | 3.0% / 1.3% / 8.1% (block 3.1%) |
+| hold buffers | at most 10% of cell area | 1.7% / 1.7% / 7.4% (block 2.2%) | 3.0% / 2.2% / 8.1% (block 3.3%) |
 | SLVT cells | at most 32% | 0.8% / 1.2% / 0.1% (block 0.9%) | 0.8% / 1.2% / 0.1% (block 0.8%) |
 | utilization, slice / compositor | 48% / 54% | 47.3% / 53.3% | 47.6% / 53.8% |
 | outline, slice / compositor / top | goals 24,000 / 19,100 / 141,000 um2 | 23,833 / 18,897 / 140,255 um2 | same |
@@ -109,6 +130,12 @@ sign-off's extraction) unless the row names another run.
 | coverage, lines / branches | at least 90% | 99.5% / 99.4% slice, 100% / 100% compositor, 99.6% / 99.2% top | same RTL |
 | power in the workload, TT | reported | 42.75 / 60.52 / 237.07 mW (block) | 42.78 / 60.70 / 237.37 mW |
 | cells, slice / compositor / top | about 23,000 / 20,000 / 8,000 | 23,880 / 36,601 / 9,923 synthesized | same netlists |
+
+The compositor's hold share reads 1.7% and 2.2% here: release run 2 gave
+0.8% and 1.3%, because two of its hold rounds ended within one second and
+one round's list of cells overwrote the other's. The release run kept
+every list, and since commit `3a510f7`, after the release, the flow
+numbers the lists in turn (`runs/eco_b0_2.rst`).
 
 The figures come from the runs named, each recorded under `runs/` with the
 commit of its netlist and scripts (table in `runs/index.rst`, sign-off
