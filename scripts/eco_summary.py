@@ -75,7 +75,7 @@ def slowest(build, config):
             match = re.search(r"worst (\S+) (\S+) ns", item.get("text", ""))
             if not match:
                 fail(f"{path}: unparsed slew item {item.get('text')!r}")
-            return match.group(1), float(match.group(2)) * 1000, report.get("verdict")
+            return match.group(1), float(match.group(2)) * 1000
     fail(f"{path}: no slew/func/SS item")
 
 
@@ -104,8 +104,8 @@ def main():
                       f"{times[('before', 'setup_wns_SS_ps')]:+.1f} / {times[('after', 'setup_wns_SS_ps')]:+.1f}",
                       f"{times[('before', 'hold_wns_FF_ps')]:+.1f} / {times[('after', 'hold_wns_FF_ps')]:+.1f}",
                       f"{times[('after', 'hold_cell_area_pct')]:.1f}%"])
-        a0_pin, a0_ps, _ = slowest(args.build, level)
-        b0_pin, b0_ps, verdict = slowest(args.build, f"{level}_b0")
+        a0_pin, a0_ps = slowest(args.build, level)
+        b0_pin, b0_ps = slowest(args.build, f"{level}_b0")
         slow.append([f"``{level}``", f"{a0_ps:.1f} ps", f"``{a0_pin}``", f"{b0_ps:.1f} ps", f"``{b0_pin}``"])
     print(table(["level", "A0 cells", "added", "resized", "moved", "removed", "changed",
                  "setup SS, ps", "hold FF, ps", "hold cells"], cells))
