@@ -75,6 +75,27 @@ which 21.2 ps is common to both; with 5 ps of uncertainty and the top's
 16 ps hold margin, the flop's 26 ps from clock to output falls short. So
 80% of the top's hold cells are on scan steps that cross clock groups.
 
+Followed forward to the first cell they drive, the hold cells end at
+(``make channel-report``, blocks with 20 or more):
+
+============================  ==========
+hold cells end at             hold cells
+============================  ==========
+``u_commit.u_staging``, SI    663
+glue logic, A                 532
+``u_commit.u_active``, D      354
+``u_commit.u_pending``, SI    308
+``u_commit.u_active``, SI     302
+glue logic, A2                50
+``u_front.g_link[3]``, SI     44
+``u_front.u_record``, SI      32
+``u_commit.u_pending``, D     30
+``u_pixel_skid``, SI          24
+============================  ==========
+
+Glue logic is the cells that synthesis named by number; where their paths
+end was not traced.
+
 Where the overflow is
 ---------------------
 
@@ -127,8 +148,10 @@ detailed routing; overflow in tracks over the adjusted capacity.
    overflow rose to 601 tracks. Dropped.
 2. Kept as the flow's option ``scan_group_by_clock_net``. Steps between
    groups fell from 1,272 to 110, and their hold cells from 1,960 to 77.
-   The hold cells left are on the commit sets' own data paths (pending to
-   active, staging to pending), whose clocks part the same way. But after
+   The hold cells left are mostly on the commit sets' own data paths
+   (651 end at the active set's D pins and 315 at the pending set's), whose
+   clocks part the same way (``make channel-report`` on the trial's
+   databases). But after
    detailed routing the tready ports' hold into the east output buffers
    fell to +2.9 ps at FF: those ports are budgeted from the register nearest
    the mean clock arrival, which moved from a register on the plain trunk

@@ -65,13 +65,40 @@ Setup, hold, drop and mutants are from ``make signoff``'s runs; hold is the
 worst over modes and corners, at 10 ps of uncertainty in B0. Mutants are
 the design benches' share of the 30 drawn mutants and of the 20 in control
 logic; under ``--release`` an extra bench does not count, and the design
-benches alone met the bars of 85% and 70%. The top's release report::
+benches alone met the bars of 85% and 70%. From the release runs' reports
+(``build/release/CONFIG.log``), each level's verdict and its slack, drop,
+DRC and mutant lines::
 
+    SIGNOFF PASS bkh_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 852 s
+    PASS  ir           2 of 2 items passed, 1573 s
+    PASS  drc          3 of 3 items passed, 3017 s
+    PASS  mutants      2 of 2 items passed, 3233 s
+    SIGNOFF PASS bkh_comp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 1375 s
+    PASS  ir           2 of 2 items passed, 1552 s
+    PASS  drc          3 of 3 items passed, 2280 s
+    PASS  mutants      2 of 2 items passed, 2510 s
+    SIGNOFF PASS bkh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  slack        48 of 48 items passed, 435 s
+    PASS  ir           2 of 2 items passed, 859 s
     PASS  mutants      2 of 2 items passed, 2226 s
     PASS  drc          3 of 3 items passed, 3144 s
-    PASS  levels       2 of 2 items passed, 0 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS bkh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bkh_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 1066 s
+    PASS  ir           2 of 2 items passed, 1639 s
+    PASS  drc          3 of 3 items passed, 2096 s
+    PASS  mutants      2 of 2 items passed, 2241 s
+    SIGNOFF PASS bkh_comp_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 640 s
+    PASS  ir           2 of 2 items passed, 1449 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 1801 s
+    SIGNOFF PASS bkh_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  slack        48 of 48 items passed, 490 s
+    PASS  ir           2 of 2 items passed, 959 s
+    PASS  mutants      2 of 2 items passed, 3065 s
+    PASS  drc          3 of 3 items passed, 4093 s
 
 Own checks
 ----------

@@ -122,3 +122,44 @@ foreach kind {"same group" "two groups" port partition} {
   set cells [expr {[dict exists $steps "$kind,cells"] ? [dict get $steps "$kind,cells"] : 0}]
   puts [format "%-12s %7d %18d %11d" $kind [dict get $steps "$kind,steps"] $held $cells]
 }
+
+# HOLD CELL SINKS
+# Each hold cell is followed forward through hold cells to the first other
+# cell it drives; the sinks are counted by their block of the design (the
+# instance name up to its second dot, or the cell name for glue logic) and
+# pin.
+proc sink_group {name} {
+  if {[regexp {^([^.]+\.[^.]+)\.} $name -> head]} { return $head }
+  if {[regexp {^([^.]+)\.} $name -> head]} { return $head }
+  return "glue logic"
+}
+set sinks [dict create]
+foreach inst [[block] getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set cell $inst
+  set sink ""
+  for {set depth 0} {$depth < 64 && $sink == ""} {incr depth} {
+    set out ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} { set out [$iterm getNet] }
+    }
+    if {$out == ""} { error "channel: hold cell [$cell getName] drives nothing" }
+    set next ""
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} { set next $iterm; break }
+    }
+    if {$next == ""} { set sink "port"; break }
+    set cell [$next getInst]
+    if {![string match hold* [$cell getName]]} {
+      set group [expr {[[$cell getMaster] isBlock] ? [$cell getName] : [sink_group [$cell getName]]}]
+      set sink "$group [[$next getMTerm] getName]"
+    }
+  }
+  if {$sink == ""} { error "channel: hold chain from [$inst getName] deeper than 64 cells" }
+  dict incr sinks $sink
+}
+puts ""
+puts [format "%-40s %10s" "hold cells end at" "hold cells"]
+foreach {sink count} [lsort -stride 2 -index 1 -integer -decreasing $sinks] {
+  if {$count >= 20} { puts [format "%-40s %10d" $sink $count] }
+}
