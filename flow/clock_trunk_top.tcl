@@ -348,8 +348,9 @@ foreach station $stations {
 # The builder builds the register groups' nets and those behind their clock
 # gates first. It then builds apb_clk whole, and leaves every net of the
 # core_clk network as it stands. The apb clock gates drive the roots of their
-# trees too, so they are sized up like the commit gates.
-clock_tree_synthesis -clk_nets [lmap net [concat $leaf_nets $gated_nets] {$net getName}] -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -distance_between_buffers $leaf_buffer_distance
+# trees too, so they are sized up like the commit gates. Neither build gives
+# its nets a non-default rule (leaf_tree_ndr).
+clock_tree_synthesis -clk_nets [lmap net [concat $leaf_nets $gated_nets] {$net getName}] -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -distance_between_buffers $leaf_buffer_distance -apply_ndr $leaf_tree_ndr
 
 proc clock_network {net} {
   set nets [list $net]
@@ -378,7 +379,7 @@ foreach net [clock_network $apb_net] {
   }
 }
 set_cts_config -skip_nets [lmap net [clock_network $port_net] {$net getName}]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -distance_between_buffers $leaf_buffer_distance
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -distance_between_buffers $leaf_buffer_distance -apply_ndr $leaf_tree_ndr
 
 # BALANCE
 # Each tap's registers are clocked, on average, with the latest group at the

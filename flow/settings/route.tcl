@@ -92,3 +92,11 @@ set balance_rounds 6
 set gate_cell ICGx4_ASAP7_75t_R
 set gate_tap_buffer BUFx12f_ASAP7_75t_L
 set leaf_buffer_distance 60.0
+
+# The builder's own levels take no non-default rule at the top. By default it
+# gives half of its levels double spacing, and at the south channel's west end
+# the roots and mid-level nets of the commit sets' and APB gates' trees, a few
+# microns long, crossed every gcell edge that global routing left over
+# capacity: 11 of the 16 clock nets across the 4 edges carried the rule. The
+# trunk keeps its own double-width, double-spacing rule.
+set leaf_tree_ndr none
