@@ -45,6 +45,7 @@ ci:
 	$(MAKE) equiv-placed-slice
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) route-overflow-bad
 
 # SIGN-OFF OF EVERY LEVEL
 # Partitions first, since the top's run needs their passing runs and routed

@@ -174,6 +174,7 @@ foreach net [dict values $touched_nets] {
   }
 }
 global_route -end_incremental
+puts "global route end: eco"
 set reports [file dirname $out_dir]/final/reports
 file mkdir $reports
 detailed_route -output_drc [file normalize $reports/route_drc.rpt] -verbose 1

@@ -8,10 +8,13 @@ set reports [stage_dir 6_global_route]/reports
 file mkdir $reports
 
 # ROUTE
+# Each route ends with a line of its own in the log, so that the overflow
+# that detailed routing starts from can be read off the last one.
 foreach {layers adjustment} $layer_adjustment($level) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+puts "global route end: first"
 
 # REPAIR ON ROUTED WIRES
 # Timing is judged first on the routes as they came, then repaired, and the
@@ -25,6 +28,7 @@ repair_design -slew_margin $route_slew_margin($level)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+puts "global route end: repair_design"
 
 # Legalizing after a repair loses some of what it gained, so a second round
 # follows on the updated routes.
@@ -37,6 +41,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing_$round.rpt
+  puts "global route end: repair_timing_$round"
 }
 check_placement -verbose
 

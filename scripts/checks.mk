@@ -147,12 +147,12 @@ check-targets-bad:
 	set -o pipefail; ! python3 scripts/check_targets.py --def bkh_slice=$(BAD_DIR)/bkh_slice_slvt.def --stage bad | tee $(BAD_DIR)/targets.txt
 	grep -E 'slvt_cells' $(BAD_DIR)/targets.txt
 
-checks-bad: scan-shift-bad flat-timing-bad check-targets-bad
+checks-bad: scan-shift-bad flat-timing-bad check-targets-bad route-overflow-bad
 
 # ALL OWN CHECKS
 # The four-state run after reset is the bench's xcheck, from tools/sim.mk. It
 # runs the RTL, which B0 leaves as it is.
-OWN_CHECKS := scan-shift flat-timing check-targets $(if $(filter b0,$(CHECKS_STEPPING)),,xcheck)
+OWN_CHECKS := scan-shift flat-timing check-targets route-overflow $(if $(filter b0,$(CHECKS_STEPPING)),,xcheck)
 .PHONY: own-checks
 own-checks:
 	@status=0; \
