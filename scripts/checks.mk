@@ -175,3 +175,25 @@ channel-report:
 	  $(PNR) -threads 1 -exit scripts/channel_cells.tcl > build/channel/cells.log 2>&1 || { tail -5 build/channel/cells.log; false; }
 	sed -n '/^x (um)/,$$p' build/channel/cells.log
 	python3 scripts/route_edge_usage.py $(CHANNEL_DEF) $(CHANNEL_EDGES)
+
+# CONGESTION MAP OF THE TOP
+# A measurement, not a check: scripts/congestion_map.py's own estimate of each
+# gcell edge's demand over its free tracks, from the guides and DEF of a
+# global-route database, with the flow's layer adjustment of the top. The
+# second picture is the south channel's west end.
+CONGESTION_DB ?= build/bkh_top/route/6_global_route.odb
+CONGESTION_DEF ?= build/bkh_top/route/6_global_route.def
+CONGESTION_LEFS ?= build/bkh_slice/views/bkh_slice.lef build/bkh_comp/views/bkh_comp.lef
+CONGESTION_OUT ?= build/congestion
+CONGESTION_ZOOM ?= 0,0,140,40,3
+CONGESTION_ADJUSTMENT = $(shell sed -n 's/^set layer_adjustment(bkh_top) {\(.*\)}$$/\1/p' flow/settings/route.tcl)
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(CONGESTION_OUT)
+	@test -n "$(CONGESTION_ADJUSTMENT)" || { echo "no layer_adjustment(bkh_top) in flow/settings/route.tcl"; exit 1; }
+	GUIDES_DB=$(CONGESTION_DB) GUIDES_OUT=$(CONGESTION_OUT)/bkh_top.guide \
+	  $(PNR) -threads 1 -exit scripts/write_guides.tcl > $(CONGESTION_OUT)/guides.log 2>&1 || { tail -5 $(CONGESTION_OUT)/guides.log; false; }
+	python3 scripts/congestion_map.py --def $(CONGESTION_DEF) --guides $(CONGESTION_OUT)/bkh_top.guide \
+	  $(foreach lef,$(CONGESTION_LEFS),--lef $(lef)) --adjustment "$(CONGESTION_ADJUSTMENT)" \
+	  --png $(CONGESTION_OUT)/bkh_top_congestion.png --zoom $(CONGESTION_ZOOM) --zoom-png $(CONGESTION_OUT)/bkh_top_congestion_west.png \
+	  --report $(CONGESTION_OUT)/bkh_top_congestion.txt $(foreach edge,$(CONGESTION_EDGES),--edge $(edge))
