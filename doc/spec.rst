@@ -529,24 +529,26 @@ ECO the first read 60.2 ps. The stations therefore stand at most 110 um
 apart, and the clock pin sits at the trunk's height, so that no trunk net
 has a vertical leg on the way from the pin (top clock 1).
 
-Each slice pin, each group of the top's own registers and each of the
-top's three clock gates has a tap beside its station. Registers join the
-register station nearest to them. A tap begins with one cell, and the tree
-builder builds only the nets below the register taps and the clock gates,
-with its buffers at most 60 um apart. The shared chain first brings the
-latest register group to the latest partition. Each tap's chain then grows
-by a ``BUFx4`` cell (about 25 ps at SS) at a time, until the mean clock
-arrival of its group lies within half a cell of the latest group. For a
-partition the arrival is its pin's arrival plus the mean insertion delay
-(earliest and latest register) that its SS view gives at the pin's slew,
-214 ps for a slice and 274 ps for the compositor. The compositor, on the
-longest way, sets the latest group. Without the shared chain every tap
-carried its own chain of up to 300 ps, and registers of neighbouring groups
-then shared so little of their clock paths that their scan paths missed
-hold by up to 64 ps. The three clock gates of the commit registers are
-sized up to ``ICGx4`` and their taps end in a ``BUFx12f``,
-because each drives 476 registers from a place up to 70 um from its
-station.
+Each slice pin, each group of the top's own registers and each of the top's
+three clock gates has a tap beside its station. Registers join the register
+station nearest to them. A tap begins with one cell, and the tree builder
+builds only the nets below the register taps and the clock gates, with its
+buffers at most 60 um apart and no non-default rule on its nets: with the
+builder's default, double spacing on half of its levels, these short nets
+filled the gcell edges at the south channel's west end, where global routing
+ended 4 tracks over capacity (top overflow 1). The shared chain first brings
+the latest register group to the latest partition. Each tap's chain then
+grows by a ``BUFx4`` cell (about 25 ps at SS) at a time, until the mean
+clock arrival of its group lies within half a cell of the latest group. For
+a partition the arrival is its pin's arrival plus the mean insertion delay
+(earliest and latest register) that its SS view gives at the pin's slew, 214
+ps for a slice and 274 ps for the compositor. The compositor, on the longest
+way, sets the latest group. Without the shared chain every tap carried its
+own chain of up to 300 ps, and registers of neighbouring groups then shared
+so little of their clock paths that their scan paths missed hold by up to 64
+ps. The three clock gates of the commit registers are sized up to ``ICGx4``
+and their taps end in a ``BUFx12f``, because each drives 476 registers from
+a place up to 70 um from its station.
 
 Floorplan
 ---------

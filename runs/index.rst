@@ -71,6 +71,15 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``release_1_0`` B0         top        a434860    sign-off, PASS   +24.9      0           +1.5    n/r       0      3.8% changed
 ``release_1_0`` flat A0    flat       a434860    flat timing      +25.4      0           +8.2    n/r       n/r    all levels
 ``release_1_0`` flat B0    flat       a434860    flat timing      +14.0      0           +2.1    n/r       n/r    all levels
+``overflow_top_1``         top        7702d4e    detail route     +38.3      0           +11.8   0         0      hold cells 7.3%
+``release_1_1``            slice      0de47a4    sign-off, PASS   +47.6      0           +8.8    0         0      47.3% routed
+``release_1_1``            comp       0de47a4    sign-off, PASS   +30.5      0           +10.7   0         0      53.3% routed
+``release_1_1``            top        0de47a4    sign-off, PASS   +38.0      0           +7.7    0         0      529.6 x 264.8 um
+``release_1_1`` B0         slice      0de47a4    sign-off, PASS   +47.6      0           +9.2    0         0      3.1% changed
+``release_1_1`` B0         comp       0de47a4    sign-off, PASS   +20.4      0           +10.5   0         0      3.1% changed
+``release_1_1`` B0         top        0de47a4    sign-off, PASS   +19.4      0           +2.8    0         0      3.0% changed
+``release_1_1`` flat A0    flat       0de47a4    flat timing      +22.4      0           +8.5    n/r       n/r    all levels
+``release_1_1`` flat B0    flat       0de47a4    flat timing      +3.9       0           +3.5    n/r       n/r    all levels
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the
