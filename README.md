@@ -67,11 +67,12 @@ Behind the release:
 Open items and known weaknesses, each with its cause in the record named:
 
 - Release 1.1's hand-off check fails on one arc by 0.1 ps: the top's SS
-  view asks 142.9 ps of setup on `m_out0_tready` where the budget allows
-  143.0 ps. The top's hold repair and the B0 ECO put more hold cells on the
-  tready inputs than in release 1.0 (`runs/release_1_1.rst`,
-  `runs/overflow_top_1.rst`). Not mended.
-
+  view (A0) asks 142.9 ps of setup on `m_out0_tready` where the budget
+  allows 143.0 ps. The same input sets flat timing's worst setup in both
+  steppings, through hold cells; why its view arc grew since release 1.0
+  was not traced (`runs/release_1_1.rst`). Not mended. It is a check of
+  the project's own, outside sign-off, so it is listed here and not in
+  `signoff/pending`.
 - The compositor's bench reaches 26 of 30 of its drawn mutants with two
   tests that drive more sweeps per row than a slice sends, which the
   compositor's own specification allows. From the top they cannot be
