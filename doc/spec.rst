@@ -315,9 +315,55 @@ Hazards
   A result is taken only when its bank is not written in that cycle and its
   column is not among the write-backs in flight. Otherwise it waits.
 
-With the usual reciprocal a result's coverage is at most ``4 * 1023 = 4092``,
-so an opaque layer lets ``4/4096`` of the layers behind it through. Black
-over a white layer of full coverage therefore gives 1 rather than 0.
+With the usual reciprocals a fully covered disc gives a coverage of 4,091
+to 4,094, depending on its radius, where exact scaling would give 4,092.
+In A0 and B0 an opaque layer therefore lets 2 to 5 parts in 4,096 of the
+layers behind it through, and black over a white layer of full coverage
+gives 1 rather than 0.
+
+=======  ======  ==========  ========  =======================
+radius   pixels  reciprocal  coverage  kept share in A0 and B0
+=======  ======  ==========  ========  =======================
+0 to 3   1 to 9  usual       4,092     4
+4        13      2,521       4,093     3
+5        21      1,560       4,091     5
+6        29      1,130       4,092     4
+7        37      886         4,094     2
+=======  ======  ==========  ========  =======================
+
+Opaque results (B1)
+  B1 composites an opaque layer exactly. A result whose coverage is 4,091
+  or more keeps nothing of the stored word, so each field becomes the
+  result's own channel. Below 4,091 the over operation is A0's. 4,091 is the
+  least coverage of a fully covered disc with the usual reciprocals (radius
+  5, 21 pixels). A reciprocal above the usual one can bring a partly covered
+  disc to 4,091 or more, and such a result counts as opaque too.
+
+  Each lane registers the kept share ``4096 - a`` in its capture stage. B1
+  clears that register when ``a`` is 4,091 or more, which is ``a[11:3]`` all
+  ones and ``a[2] | (a[1] & a[0])``. The compare adds a few gates ahead of
+  the 13 flops of the kept share in each lane, so the ports, the latency in
+  cycles, the pipeline depth, the macros and the throughput stay as in A0.
+
+  Against exact compositing, which keeps ``4096 * (1 - D / (1023 * N))`` of
+  each stored field for a disc sum ``D`` of the widened matte over ``N``
+  pixels, the kept share is off by at most the figures below, in parts of
+  4,096 of the stored field. They come from every disc sum of every radius
+  with the usual reciprocals.
+
+  ===============================  ===========  ====
+  result coverage                  A0 and B0    B1
+  ===============================  ===========  ====
+  below 4,091                      5.5          5.5
+  4,091 or more, disc partly       4.8          3.2
+  covered (radius 2 to 7)
+  disc fully covered               5            0
+  ===============================  ===========  ====
+
+  An output changes from A0's only where a result of coverage 4,091 or
+  more meets a stored word that is not zero, so where an opaque layer lies
+  over a farther one in the same column. Every other output is A0's, bit
+  for bit.
 
 Throughput
 ----------
