@@ -1,13 +1,4 @@
 # CORE CLOCK TRUNK OF THE TOP
-# core_clk enters on the west edge at the height of the south channel. A
-# partition trunk runs east along the channel under every slice's clock pin,
-# with a branch up to the compositor's pin, and a register trunk, behind a
-# delay chain that the top's registers share, runs from that branch west to
-# the pin and east up the east channel. Stations stand at most
-# $trunk_spacing apart, each a buffer that drives the next station and the
-# taps beside it. Every slice pin, register group and clock gate has a tap,
-# whose delay chain is lengthened until its registers are clocked with the
-# partitions' registers. The tree builder builds only the nets at the taps.
 
 proc polyline_point {points distance} {
   foreach {x0 y0} [lrange $points 0 1] break

@@ -1,6 +1,4 @@
 # POWER GRID OF A PARTITION
-# Rails on M1 and M2, straps on M5 and M6, and the M6 straps are the pins that
-# the top joins from above.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

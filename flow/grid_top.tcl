@@ -1,7 +1,4 @@
 # POWER GRID OF THE TOP
-# Rails with M5 and M6 straps in the channels, narrow M7 straps between the
-# reserved tracks, and an M8 and M9 mesh over the whole die whose M9 straps
-# pass under the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

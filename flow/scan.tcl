@@ -1,7 +1,4 @@
 # SCAN FLOPS
-# Every plain flop gets the scan flop of the same drive and threshold. The kit's
-# scan flops have no asynchronous reset, so synchronizer flops keep theirs and
-# stay off the chains.
 proc scan_twin {master_name} {
   if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
     return SDFHx${drive}_ASAP7_75t_$vt
@@ -9,6 +6,8 @@ proc scan_twin {master_name} {
   if {[regexp {^DFFLQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
     return SDFLx${drive}_ASAP7_75t_$vt
   }
+  # Synchronizer flops keep their master and stay off the chains, because the
+  # kit's scan flops have no asynchronous clear.
   return ""
 }
 

@@ -1,11 +1,11 @@
 # TAPS
-# The tap command leaves row pieces shorter than about 14 um without a tap, as
-# beside macros and in the channels of the top, so every row piece that has
-# none gets one in its middle.
 proc insert_taps {halo} {
   global tap_master tap_distance
   tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo -halo_width_y $halo
+  # Every row piece still without a tap gets one in its middle, because the
+  # tap command skips pieces under about 14 um (beside macros and in the top's
+  # channels).
   tap_short_rows
 }
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes each level's B0 sign-off configuration from its A0 one."""
 import pathlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent

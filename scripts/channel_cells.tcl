@@ -1,14 +1,4 @@
 # SOUTH CHANNEL OF THE TOP
-# Two tables from one database of the top:
-# - the cells along the south channel in 10 um bins: registers, clock gates,
-#   clock tree cells, hold cells and other logic, and the share of the bin's
-#   row area that they fill;
-# - every scan step (a flop's SI pin back to the flop or port that drives it,
-#   through buffers), split by whether both flops hang on the same clock group
-#   of the tree, with the hold cells on each kind of step.
-# A clock group is the first clock gate, tap or trunk station met walking up
-# from a flop's clock pin. Hold cells are those whose names the hold repair
-# gives (hold*).
 source flow/common.tcl
 read_libraries
 if {![info exists ::env(CHANNEL_DB)] || ![file exists $::env(CHANNEL_DB)]} {
@@ -22,6 +12,7 @@ proc cell_class {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[string match TAP* $master] || [string match FILL* $master] || [string match DECAP* $master]} { return phys }
+  # Hold cells are known only by the names that the hold repair gives them.
   if {[string match hold* $name]} { return hold }
   if {[string match ICG* $master]} { return gate }
   if {[string match clkbuf* $name] || [string match clock_* $name] || [string match *clkload* $name]} { return clock }

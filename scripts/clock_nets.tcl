@@ -1,6 +1,4 @@
 # CLOCK NETS AT ONE CORNER
-# Lists the clock input pins with the slowest edges of one level, with the net
-# that drives each: driver, routed or estimated length, main layer and load.
 source flow/common.tcl
 set count [expr {[info exists ::env(CLOCK_NETS_COUNT)] ? $::env(CLOCK_NETS_COUNT) : 15}]
 read_libraries

@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Congestion map of a global route: routing guides over the tracks left free.
-
-The map is this script's own estimate, drawn from what the global route left in
-the database, not the global router's own count:
-
-* demand on a gcell edge is the number of nets whose guide on a layer runs
-  across that edge (a guide box that spans several gcells along the layer's
-  direction crosses each edge inside it once), a net with a non-default rule
-  counting twice;
-* capacity is the number of the layer's tracks (the DEF's TRACKS) through the
-  gcell that no power or ground shape (SPECIALNETS) and no macro obstruction
-  (OBS of the macros' LEF) covers, less the flow's layer adjustment.
-
-Horizontal layers (M2, M4, M6) give the east edge of each gcell, vertical ones
-(M3, M5, M7) the north edge. The PNG shows both, one above the other, from
-blue (empty) through yellow (80%) to red (100%), and white above 100%; macros
-are grey where no horizontal track is free. The report lists the fullest edges
-and the count above 80, 90 and 100% of the estimated capacity.
-"""
+"""Congestion map of a global route: routing guides over the tracks left free."""
 import argparse
 import re
 import struct
@@ -239,13 +221,19 @@ def main():
             for x1, y1, x2, y2 in rects:
                 blocks.setdefault(layer, []).append((x + int(x1 * scale), y + int(y1 * scale), x + int(x2 * scale), y + int(y2 * scale)))
 
+    # Demand is counted here from the guides, so the map is an estimate of
+    # its own and not the global router's count.
     demand = {}
     for layer in HORIZONTAL + VERTICAL:
         demand[layer] = np.zeros((rows, columns))
     for net, layer, x1, y1, x2, y2 in boxes:
         if layer not in demand:
             continue
+        # A net with a non-default rule counts twice, since its width and
+        # spacing take about two tracks.
         weight = 2 if net in rule_nets else 1
+        # A guide box counts once on each gcell edge inside it, the east edge
+        # on a horizontal layer and the north edge on a vertical one.
         c1, c2 = (x1 - die[0]) // step, (x2 - die[0] - 1) // step
         r1, r2 = (y1 - die[1]) // step, (y2 - die[1] - 1) // step
         if layer in HORIZONTAL and c2 > c1:

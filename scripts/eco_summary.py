@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the B0 ECO per level, from a build folder.
-
-For each level it reads the ECO's cell counts (LEVEL_b0/eco_cells.txt),
-the flow's timing before and after the ECO and the hold cells' share of
-the cell area after it (LEVEL_b0/logs/eco.log, the figures printed before
-and after it) and the slowest data pin at SS in
-sign-off's whole runs of the A0 and B0 configurations
-(signoff/CONFIG/report.json, the electrical check). It prints two
-reStructuredText tables. A missing file, figure or item stops it.
-"""
+"""Table of the B0 ECO per level, from a build folder."""
 import argparse
 import json
 import re

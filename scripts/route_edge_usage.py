@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Routed wires across gcell edges, from a routed DEF.
-
-Each edge is given as X,YLO,YHI in um: a vertical line at X from YLO to YHI,
-which the horizontal layers (M2, M4, M6) cross. For each edge and layer the
-script prints how many distinct wires (net and track) of the detailed routes
-cross it, against the layer's tracks along the edge. It compares the global
-router's demand at an edge that it called over capacity with what detailed
-routing used there. It stops on a DEF with no routed nets.
-"""
+"""Routed wires across gcell edges, from a routed DEF."""
 import argparse
 import re
 import sys
@@ -31,6 +23,8 @@ def edge(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
+    # Each edge is a vertical line (X,YLO,YHI in um), so only the horizontal
+    # layers are counted across it.
     parser.add_argument("edges", nargs="+", type=edge)
     args = parser.parse_args()
 
