@@ -4,12 +4,13 @@ YOSYS ?= yosys
 CHECK_THREADS ?= 4
 
 # GLOBAL-ROUTE OVERFLOW
-# The last global route of each level's flow (A0) or ECO (B0) must end with no
-# gcell edge over the adjusted capacity; tools/route_overflow.py reads it from
-# the stage's log.
-route_overflow_logs = $(if $(filter b0,$(CHECKS_STEPPING)), \
-	$(foreach level,$(CHECK_LEVELS),$(level)_b0=build/$(level)_b0/logs/eco.log), \
-	$(foreach level,$(CHECK_LEVELS),$(level)=build/$(level)/logs/global_route.log))
+# The last global route of each level's flow (A0) or ECO (B0, B1) must end with
+# no gcell edge over the adjusted capacity; tools/route_overflow.py reads it
+# from the stage's log. The top's B1 layout is its B0 layout.
+route_overflow_logs = $(if $(filter a0,$(CHECKS_STEPPING)), \
+	$(foreach level,$(CHECK_LEVELS),$(level)=build/$(level)/logs/global_route.log), \
+	$(foreach level,$(CHECK_LEVELS),$(call route_overflow_folder,$(level))=build/$(call route_overflow_folder,$(level))/logs/eco.log))
+route_overflow_folder = $(if $(filter bkh_top,$(1)),bkh_top_b0,$(call stepping_folder,$(1)))
 ROUTE_OVERFLOW_CASES := over unfinished garbled
 .PHONY: route-overflow route-overflow-bad
 route-overflow:

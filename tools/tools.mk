@@ -48,6 +48,19 @@ bkh_top_BOXES := bkh_slice bkh_comp
 bkh_top_CLOCKS := core_clk apb_clk
 bkh_top_RESETS := core_rst_n apb_rst_n
 
+# B1 builds the compositor again from the frozen RTL with the lane patched.
+bkh_comp_b1_TOP := bkh_comp
+bkh_comp_b1_FILES = $(RTL_COMMON) $(RTL_COMP_B1)
+bkh_comp_b1_MACROS := $(bkh_comp_MACROS)
+bkh_comp_b1_BOXES :=
+bkh_comp_b1_CLOCKS := core_clk
+bkh_comp_b1_RESETS := rst_n
+
+# A level's design name, and its files that are made in the build rather than checked out
+level_top = $(or $($(1)_TOP),$(1))
+level_made_files = $(filter build/%,$($(1)_FILES))
+level_sources = $(filter-out build/%,$($(1)_FILES)) $($(1)_MADE_FROM)
+
 level_macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 level_macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -55,7 +68,7 @@ level_macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).l
 # Stamps and stage runs come from scripts/stamp.mk. The settings of each
 # stamp are the command line without its thread count.
 synth_command = rm -rf build/$(1)/synth/stages && mkdir -p build/$(1)/synth && \
-	SYNTH_TOP=$(1) \
+	SYNTH_TOP=$(call level_top,$(1)) \
 	SYNTH_OUT=build/$(1)/synth \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -64,9 +77,9 @@ synth_command = rm -rf build/$(1)/synth/stages && mkdir -p build/$(1)/synth && \
 	SYNTH_LEFS="$(SYNTH_LEFS) $(call level_macro_lefs,$(1))" \
 	SYNTH_BLACKBOXES="$($(1)_BOXES)" \
 	SYNTH_FILES="$($(1)_FILES)" \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=constraints/$(call level_top,$(1)).func.sdc \
 	$(GATESYN) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -40 build/$(1)/synth/synth.log; false; }
-synth_sources = $($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)) \
+synth_sources = $(call level_sources,$(1)) constraints/$(call level_top,$(1)).func.sdc tools/synth.tcl $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)) \
 	$(SYNTH_LEFS) $(call level_macro_lefs,$(1)) $(LAYOUT_KIT_STAMP)
 
 define synthesis_rule
@@ -74,53 +87,57 @@ SOURCE_STAMPS += build/$(1)/stamps/synth.sources
 build/$(1)/stamps/synth.sources: FORCE | $(LAYOUT_KIT_STAMP)
 	$$(call write_stamp,$$@,$$(call stamp_settings,$$(call synth_command,$(1)),SYNTH_THREADS=$$(SYNTH_THREADS)),$$(call synth_sources,$(1)))
 
-build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sources
+build/$(1)/synth/$(call level_top,$(1)).v: build/$(1)/stamps/synth.sources $(call level_made_files,$(1))
 	$$(call stage_run,build/$(1)/stamps/synth.inputs,$$@,$$(call synth_command,$(1)))
 	@grep -h "FLOW-040" build/$(1)/synth/synth.log || true
 endef
-$(foreach level,bkh_slice bkh_comp bkh_top,$(eval $(call synthesis_rule,$(level))))
+$(foreach level,bkh_slice bkh_comp bkh_top bkh_comp_b1,$(eval $(call synthesis_rule,$(level))))
 
 .PHONY: synth-slice synth-comp synth-top synth
 synth-slice: build/bkh_slice/synth/bkh_slice.v
 synth-comp: build/bkh_comp/synth/bkh_comp.v
 synth-top: build/bkh_top/synth/bkh_top.v
 synth: synth-slice synth-comp synth-top
+synth-comp-b1: build/bkh_comp_b1/synth/bkh_comp.v
+.PHONY: synth-comp-b1
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so each job runs in the resolved
 # build folder with its inputs one folder below. Scan is held off (scan_en 0) and scan outputs are taken
 # off both designs, since the chains are stitched after placement.
 # A job also reads the synthesis stages, which change only with the synthesis stamp.
-# $(1) level, $(2) job name, $(3) netlist to prove
+# $(1) level, $(2) job name, $(3) netlist to prove, $(4) level whose RTL is the reference (default $(1))
 equivalence_command = rm -rf build/$(1)/$(2)/in build/$(1)/$(2)/out && mkdir -p build/$(1)/$(2)/in build/$(1)/$(2)/out && \
-	{ $(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)),--lib $(lib)) \
+	{ $(GATESYN) ref --top $(call level_top,$(1)) $(foreach lib,$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)),--lib $(lib)) \
 		$(foreach box,$($(1)_BOXES),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
-		--findings build/$(1)/$(2)/in/ref.findings -o build/$(1)/$(2)/in/ref.v $($(1)_FILES) \
+		--findings build/$(1)/$(2)/in/ref.findings -o build/$(1)/$(2)/in/ref.v $($(or $(4),$(1))_FILES) \
 		> build/$(1)/$(2)/ref.log 2>&1 || { tail -20 build/$(1)/$(2)/ref.log; false; }; } && \
-	python3 tools/eqcheck_job.py --top $(1) --netlist $(3) --folder build/$(1)/$(2) \
+	python3 tools/eqcheck_job.py --top $(call level_top,$(1)) --netlist $(3) --folder build/$(1)/$(2) \
 		--clocks "$($(1)_CLOCKS)" --resets "$($(1)_RESETS)" --libs "$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))" \
 		--stages build/$(1)/synth/stages --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) && \
 	( cd $$(realpath build/$(1)/$(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -5 eqcheck.log; exit $$status ) && \
 	touch build/$(1)/$(2)/passed
-equivalence_sources = $($(1)_FILES) tools/eqcheck_job.py $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))
+equivalence_sources = $(call level_sources,$(or $(4),$(1))) tools/eqcheck_job.py $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))
 
 define equivalence_rule
 SOURCE_STAMPS += build/$(1)/stamps/$(2).sources
 build/$(1)/stamps/$(2).sources: FORCE
-	$$(call write_stamp,$$@,$$(call stamp_settings,$$(call equivalence_command,$(1),$(2),$(3)),--threads $$(EQCHECK_THREADS)),$$(call equivalence_sources,$(1)))
+	$$(call write_stamp,$$@,$$(call stamp_settings,$$(call equivalence_command,$(1),$(2),$(3),$(4)),--threads $$(EQCHECK_THREADS)),$$(call equivalence_sources,$(1),,,$(4)))
 
-build/$(1)/$(2)/passed: build/$(1)/stamps/$(2).sources build/$(1)/stamps/synth.sources $(3)
-	$$(call stage_run,build/$(1)/stamps/$(2).inputs,$$@,$$(call equivalence_command,$(1),$(2),$(3)))
+build/$(1)/$(2)/passed: build/$(1)/stamps/$(2).sources build/$(1)/stamps/synth.sources $(3) $(call level_made_files,$(or $(4),$(1)))
+	$$(call stage_run,build/$(1)/stamps/$(2).inputs,$$@,$$(call equivalence_command,$(1),$(2),$(3),$(4)))
 endef
 $(eval $(call equivalence_rule,bkh_slice,eq_synth,build/bkh_slice/synth/bkh_slice.v))
 $(eval $(call equivalence_rule,bkh_comp,eq_synth,build/bkh_comp/synth/bkh_comp.v))
 $(eval $(call equivalence_rule,bkh_top,eq_synth,build/bkh_top/synth/bkh_top.v))
+$(eval $(call equivalence_rule,bkh_comp_b1,eq_synth,build/bkh_comp_b1/synth/bkh_comp.v))
 
-.PHONY: eqcheck-slice eqcheck-comp eqcheck-top equiv-slice equiv-comp equiv-top equiv
+.PHONY: eqcheck-slice eqcheck-comp eqcheck-top eqcheck-comp-b1 equiv-slice equiv-comp equiv-top equiv
 eqcheck-slice: build/bkh_slice/eq_synth/passed
 eqcheck-comp: build/bkh_comp/eq_synth/passed
 eqcheck-top: build/bkh_top/eq_synth/passed
+eqcheck-comp-b1: build/bkh_comp_b1/eq_synth/passed
 equiv-slice: eqcheck-slice
 equiv-comp: eqcheck-comp
 equiv-top: eqcheck-top
@@ -133,3 +150,8 @@ $(eval $(call equivalence_rule,bkh_slice,eq_placed,$(SLICE_PLACED_NETLIST)))
 .PHONY: eqcheck-placed-slice equiv-placed-slice
 eqcheck-placed-slice: build/bkh_slice/eq_placed/passed
 equiv-placed-slice: eqcheck-placed-slice
+
+# B1 AGAINST THE FROZEN RTL
+# The B1 netlist must differ from the frozen RTL. The job's failing points name the registers that the
+# B1 change reaches, and the functional patch copies their cones.
+$(eval $(call equivalence_rule,bkh_comp_b1,eq_frozen,build/bkh_comp_b1/synth/bkh_comp.v,bkh_comp))
