@@ -21,9 +21,6 @@ foreach region [[block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# OLD HOLD CELL LISTS
-file delete {*}[glob -nocomplain [file dirname $out_dir]/hold_cells_*.txt]
-
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. buffer_ports leaves out the
 # inputs held by case analysis in the functional constraints, which switch in
@@ -104,7 +101,7 @@ estimate_parasitics -placement
 read_budgets
 repair_timing_handed_off -hold -hold_margin $hold_margin($level) -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
 detailed_placement
-record_hold_cells $before_hold
+record_hold_cells $before_hold 5_clock_tree
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -39,7 +39,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_timing_handed_off -setup -setup_margin $route_setup_margin($level)
   set before_hold [inst_names]
   repair_timing_handed_off -hold -hold_margin $hold_margin($level) -setup_margin $hold_setup_margin($level) -max_buffer_percent $hold_buffer_percent
-  record_hold_cells $before_hold
+  record_hold_cells $before_hold 6_global_route_$round
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing_$round.rpt

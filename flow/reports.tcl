@@ -91,7 +91,9 @@ proc inst_names {} {
 # next free number: lists named by the second overwrote each other when two
 # rounds ended within one second, and the compositor's share read 0.84%
 # for 1.70%.
-proc record_hold_cells {before} {
+# Each repair writes its own list, named by its stage, so that a stage that
+# runs again replaces only its own list.
+proc record_hold_cells {before label} {
   global out_dir
   set stage_dir [file dirname $out_dir]
   set added {}
@@ -100,11 +102,7 @@ proc record_hold_cells {before} {
       lappend added [$inst getName]
     }
   }
-  set index 1
-  while {[file exists [format "%s/hold_cells_%02d.txt" $stage_dir $index]]} {
-    incr index
-  }
-  set file [open [format "%s/hold_cells_%02d.txt" $stage_dir $index] w]
+  set file [open $stage_dir/hold_cells_$label.txt w]
   puts $file [join $added "\n"]
   close $file
   puts "hold: [llength $added] cells added"
