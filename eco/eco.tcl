@@ -3,6 +3,7 @@ source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/reports.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] patch.tcl]
 
 proc is_standard_cell {inst} {
   set master [$inst getMaster]
@@ -14,8 +15,8 @@ proc is_standard_cell {inst} {
 }
 
 # START
-# The routed A0 layout with its own extracted wires at both corners, and the
-# B0 targets read on top of the A0 constraints.
+# The routed layout of the stepping before, with its own extracted wires at
+# both corners, and the B0 targets read on top of the A0 constraints.
 read_libraries $repair_corners
 read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
@@ -56,6 +57,10 @@ foreach file [glob -nocomplain $::env(ECO_START_DIR)/hold_cells_*.txt] {
 # rows first, and comes back once the changed nets are routed.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_PATCH)]} {
+  source $::env(ECO_PATCH)
+  apply_patch
+}
 set_opt_config -keep_logic 1
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $eco_slew_margin($level)
@@ -63,7 +68,7 @@ repair_timing_handed_off -setup -setup_margin $eco_setup_margin($level) -skip_ce
 set before_hold [inst_names]
 repair_timing_handed_off -hold -hold_margin $eco_hold_margin($level) -setup_margin $eco_setup_margin($level) \
   -max_buffer_percent $hold_buffer_percent
-record_hold_cells $before_hold
+record_hold_cells $before_hold eco_[file tail [file dirname $out_dir]]
 
 # Hold cells that drive long wires can break the transition limit again.
 repair_design -slew_margin $eco_slew_margin($level)
