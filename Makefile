@@ -26,8 +26,10 @@ SIGNOFF_CORES ?= 8
 SIDE_SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-bench early $(addprefix early-,$(LEVELS))
-signoff-bench:
+signoff-bench: rtl-b1
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants || exit 1; done
+	$(SIGNOFF) run signoff/bkh_comp_b1.toml -j $(SIGNOFF_CORES) --only design,bench,coverage
+	$(SIGNOFF) run signoff/bkh_top_b1.toml -j $(SIGNOFF_CORES) --only design,bench
 
 # The placed slice is judged on its DEF; the compositor and top on their synthesized netlists.
 early-bkh_slice: $(SLICE_PLACED_DEF)
@@ -46,6 +48,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 	$(MAKE) route-overflow-bad
+	$(MAKE) check-rtl-freeze
+	$(MAKE) check-rtl-freeze-bad
 
 # SIGN-OFF OF EVERY LEVEL
 # Partitions first, since the top's run needs their passing runs and routed
@@ -65,21 +69,34 @@ layout:
 adopt-build:
 	$(MAKE) STAMP_ADOPT=1 layout
 
-# A0 and B0 run side by side, each level after level.
-SIGNOFF_LEVELS_a0 := $(LEVELS)
-SIGNOFF_LEVELS_b0 := $(addsuffix _b0,$(LEVELS))
-.PHONY: signoff-a0 signoff-b0
-signoff-a0 signoff-b0: signoff-%:
-	status=0; \
-	for level in $(SIGNOFF_LEVELS_$*); do $(SIGNOFF) run signoff/$$level.toml -j $(SIDE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 || status=1; tail -3 build/signoff/$$level.log; done; \
-	exit $$status
+# Up to three runs side by side, each top after its partitions' runs, since
+# it reads their reports. A run's verdict is kept in build/signoff/NAME.status
+# and read at the end, so that one failing level stops no other.
+SIGNOFF_CONFIGS := bkh_slice bkh_comp bkh_top bkh_slice_b0 bkh_comp_b0 bkh_top_b0 bkh_comp_b1 bkh_top_b1
+signoff_parts_bkh_top := bkh_slice bkh_comp
+signoff_parts_bkh_top_b0 := bkh_slice_b0 bkh_comp_b0
+signoff_parts_bkh_top_b1 := bkh_slice_b0 bkh_comp_b1
+.PHONY: signoff-configs $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-run-$(config): $(addprefix signoff-run-,$(signoff_parts_$(config)))))
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIDE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.status; \
+	echo "$*: $$(tail -1 build/signoff/$*.log)"
+
+signoff-configs:
+	@mkdir -p build/signoff
+	rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status)
+	$(MAKE) -j3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  [ "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 ] || { echo "sign-off of $$config did not pass"; status=1; }; \
+	done; exit $$status
 
 signoff: layout
-	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -j2 -k signoff-a0 signoff-b0 || status=1; \
-	$(MAKE) own-checks CHECKS_SOURCE=signoff || status=1; \
-	$(MAKE) own-checks CHECKS_SOURCE=signoff CHECKS_STEPPING=b0 || status=1; \
+	$(MAKE) signoff-configs || status=1; \
+	for stepping in a0 b0 b1; do \
+	  $(MAKE) own-checks CHECKS_SOURCE=signoff CHECKS_STEPPING=$$stepping || status=1; \
+	done; \
 	exit $$status
 
 # CONTENT STAMPS
