@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: check_rtl_freeze.sh RTL_FOLDER
 set -euo pipefail
 rtl=$1
 status=0

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two synthesized netlists of one level."""
 import argparse
 import fnmatch
 import gzip
