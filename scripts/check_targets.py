@@ -16,8 +16,8 @@ UTILIZATION = {"bkh_slice": 48.0, "bkh_comp": 54.0}
 UTILIZATION_BAND = 1.0
 HOLD_AREA_LIMIT = 10.0
 SLVT_LIMIT = 32.0
-ECO_TOUCH_LIMIT = 5.0  # B0 touches at most this share of each level's standard cells
-BUILD_SUFFIX = ""
+ECO_TOUCH_LIMIT = 5.0  # the ECOs touch at most this share of each level's standard cells against A0
+STEPPING = "a0"
 
 # The specification gives no skew figure of its own, so every register of a
 # level, and each partition's mean against the top's, is held to the
@@ -63,9 +63,19 @@ def is_fill(master, lefs):
     return lefs[master]["class"] == "CORE SPACER" or master.startswith(("FILLER", "DECAP"))
 
 
+def folder(level):
+    """The build folder of a level's layout in the stepping. B1 keeps the B0 slice, and the top's
+    B1 layout is its B0 layout, whose hold cell lists stay in the B0 folder."""
+    if STEPPING == "a0":
+        return level
+    if STEPPING == "b1" and level == "bkh_comp":
+        return level + "_b1"
+    return level + "_b0"
+
+
 def hold_cell_names(level):
     names = set()
-    for path in glob.glob(os.path.join(ROOT, "build", level + BUILD_SUFFIX, "hold_cells_*.txt")):
+    for path in glob.glob(os.path.join(ROOT, "build", folder(level), "hold_cells_*.txt")):
         with open(path) as handle:
             names.update(line.strip() for line in handle if line.strip())
     return names
@@ -83,6 +93,31 @@ def eco_cells_rows(level, table):
     share = 100.0 * touched / int(counts["start_cells"])
     table.add("eco_cells", level, "%.2f%% (%d of %s)" % (share, touched, counts["start_cells"]),
               "%.0f%%" % ECO_TOUCH_LIMIT, share <= ECO_TOUCH_LIMIT)
+
+
+def changed_against_a0(level, design, lefs, table):
+    """Standard cells of the stepping's layout added, resized, moved or removed against A0's routed layout."""
+    path = os.path.join(ROOT, "build", level, "final", level + ".def")
+    if not os.path.exists(path):
+        table.add("eco_cells_a0", level, "not measured", "%.0f%%" % ECO_TOUCH_LIMIT, False, "no " + path)
+        return
+    start = check_floorplan.read_def(path)["components"]
+
+    def standard(components):
+        return {name: component for name, component in components.items()
+                if not lefs[component["master"]]["class"].startswith("BLOCK") and not is_fill(component["master"], lefs)
+                and not is_physical(component["master"], lefs)}
+
+    before = standard(start)
+    after = standard(design["components"])
+    added = len(set(after) - set(before))
+    removed = len(set(before) - set(after))
+    resized = sum(1 for name in set(after) & set(before) if after[name]["master"] != before[name]["master"])
+    moved = sum(1 for name in set(after) & set(before) if after[name]["master"] == before[name]["master"]
+                and (after[name]["x"], after[name]["y"]) != (before[name]["x"], before[name]["y"]))
+    share = 100.0 * (added + removed + resized + moved) / max(len(before), 1)
+    table.add("eco_cells_a0", level, "%.2f%% (%d added, %d resized, %d moved, %d removed of %d)"
+              % (share, added, resized, moved, removed, len(before)), "%.0f%%" % ECO_TOUCH_LIMIT, share <= ECO_TOUCH_LIMIT)
 
 
 def layout_figures(level, design, lefs):
@@ -172,10 +207,11 @@ def main():
     parser.add_argument("--clock-arrivals", help="register clock arrivals written by flat timing")
     parser.add_argument("--clock-corner", default="SS")
     parser.add_argument("--stage", default="routed", help="what the DEFs are, for the pending rows")
-    parser.add_argument("--stepping", default="a0", choices=("a0", "b0"), help="b0 reads the ECO's layouts and counts its changed cells")
+    parser.add_argument("--stepping", default="a0", choices=("a0", "b0", "b1"),
+                        help="b0 and b1 read the ECOs' layouts and count their changed cells")
     arguments = parser.parse_args()
-    global BUILD_SUFFIX
-    BUILD_SUFFIX = "_b0" if arguments.stepping == "b0" else ""
+    global STEPPING
+    STEPPING = arguments.stepping
 
     defs = dict(entry.split("=", 1) for entry in arguments.defs)
     table = Table()
@@ -218,17 +254,20 @@ def main():
             table.add("hold_buffer_area", level, "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, stage_note)
         else:
             table.add("hold_buffer_area", level, "not measured", "%.0f%%" % HOLD_AREA_LIMIT, False,
-                      "no list of hold cells in build/%s" % (level + BUILD_SUFFIX))
+                      "no list of hold cells in build/%s" % folder(level))
     if len(figures) == 3:
         share = 100.0 * totals["slvt"] / max(totals["cells"], 1)
         table.add("slvt_cells", "block", "%.1f%% of %d cells" % (share, totals["cells"]), "%.0f%%" % SLVT_LIMIT, share <= SLVT_LIMIT, stage_note)
         share = 100.0 * totals["hold_area"] / max(totals["cell_area"], 1e-9)
         table.add("hold_buffer_area", "block", "%.2f%%" % share, "%.0f%%" % HOLD_AREA_LIMIT, share <= HOLD_AREA_LIMIT, stage_note)
 
-    # B0 CHANGED CELLS
+    # CHANGED CELLS
     if arguments.stepping == "b0":
         for level in sorted(defs):
             eco_cells_rows(level, table)
+    if arguments.stepping == "b1":
+        for level in sorted(defs):
+            changed_against_a0(level, designs[level], lefs, table)
 
     # FLOORPLAN ITEMS
     for level, path in sorted(defs.items()):

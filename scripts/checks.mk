@@ -5,31 +5,32 @@ include tools/checks.mk
 # netlist and each corner's parasitics that a whole sign-off run leaves;
 # routed, the flow's own final netlist and extraction; placed, the detailed
 # placement with parasitics estimated from it, until the levels are routed.
-# CHECKS_STEPPING b0 takes the ECO's routed layouts and reads its targets on
-# top of each mode's constraints.
+# CHECKS_STEPPING b0 and b1 take the ECOs' routed layouts and read the B0
+# targets on top of each mode's constraints. B1 keeps the B0 slice.
 CHECKS_SOURCE ?= placed
 CHECKS_STEPPING ?= a0
 CHECK_LEVELS := bkh_slice bkh_comp bkh_top
 SIGNOFF_OUT ?= build/signoff
-ifeq ($(CHECKS_STEPPING),b0)
-CHECKS_DIR ?= build/checks_b0
-stepping_suffix := _b0
-CHECKS_EXTRA_SDC := eco/b0.sdc
-else
+ifeq ($(CHECKS_STEPPING),a0)
 CHECKS_DIR ?= build/checks
-stepping_suffix :=
 CHECKS_EXTRA_SDC :=
+else
+CHECKS_DIR ?= build/checks_$(CHECKS_STEPPING)
+CHECKS_EXTRA_SDC := eco/b0.sdc
 endif
+stepping_folder_b0 = $(1)_b0
+stepping_folder_b1 = $(1)$(if $(filter bkh_slice,$(1)),_b0,_b1)
+stepping_folder = $(if $(filter a0,$(CHECKS_STEPPING)),$(1),$(call stepping_folder_$(CHECKS_STEPPING),$(1)))
 
 ifeq ($(CHECKS_SOURCE),signoff)
-check_netlist = $(SIGNOFF_OUT)/$(1)$(stepping_suffix)/layout/final.v
-check_spef = $(SIGNOFF_OUT)/$(1)$(stepping_suffix)/parasitics/$(2).spef
-check_def = build/$(1)$(stepping_suffix)/final/$(1).def
+check_netlist = $(SIGNOFF_OUT)/$(call stepping_folder,$(1))/layout/final.v
+check_spef = $(SIGNOFF_OUT)/$(call stepping_folder,$(1))/parasitics/$(2).spef
+check_def = build/$(call stepping_folder,$(1))/final/$(1).def
 CHECKS_ESTIMATED := 0
 else ifeq ($(CHECKS_SOURCE),routed)
-check_netlist = build/$(1)$(stepping_suffix)/final/$(1).v
-check_spef = build/$(1)$(stepping_suffix)/final/$(1).spef
-check_def = build/$(1)$(stepping_suffix)/final/$(1).def
+check_netlist = build/$(call stepping_folder,$(1))/final/$(1).v
+check_spef = build/$(call stepping_folder,$(1))/final/$(1).spef
+check_def = build/$(call stepping_folder,$(1))/final/$(1).def
 CHECKS_ESTIMATED := 0
 else
 check_netlist = $(CHECKS_DIR)/placed/$(1)/$(1).v
@@ -151,7 +152,7 @@ checks-bad: scan-shift-bad flat-timing-bad check-targets-bad route-overflow-bad
 
 # ALL OWN CHECKS
 # The four-state run after reset is the bench's xcheck, from tools/sim.mk. It
-# runs the RTL, which B0 leaves as it is.
+# runs the RTL, which B0 leaves as it is, and the B1 RTL in B1.
 OWN_CHECKS := scan-shift flat-timing check-targets route-overflow $(if $(filter b0,$(CHECKS_STEPPING)),,xcheck)
 .PHONY: own-checks
 own-checks:

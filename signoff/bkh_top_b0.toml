@@ -1,4 +1,4 @@
-# Written by scripts/b0_configs.py from signoff/bkh_top.toml: edit that file and run it again.
+# Written by scripts/stepping_configs.py from signoff/bkh_top.toml: edit that file and run it again.
 include = "signoff/bkh_top.limits.toml"
 design = "design.json"
 
