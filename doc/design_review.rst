@@ -2,7 +2,9 @@ Design review
 =============
 
 Before design work the plan was reviewed against the requirements, and a
-second reading added five cases (rows 16 to 20). Each finding below was shown with a concrete failing case,
+second reading added five cases (rows 16 to 20). The B1 change (specification,
+Compositor, Opaque results (B1)) was reviewed against the requirements before
+its RTL by a reader who had no part in it (rows 21 to 26). Each finding below was shown with a concrete failing case,
 and the plan and the specification were fixed.
 
 The last two columns name the test or run that covers the finding and its
@@ -270,3 +272,66 @@ not run.
      - test=workload, ``row_cycles`` 4,192.0 (4,224 with two words); the
        slice's unit bench, 176 sweeps of 262 cycles
      - passes at ``9f821fd``
+   * - 21
+     - An opaque subject blurred with radius 2 or more never reaches a
+       coverage of 4,091 within three rows or columns of the frame's edge,
+       since the disc is clipped there (radius 7: 1,438 at a corner, 2,434 on
+       the edge row). Black of radius 2 on rows 0 and 1 over a white wall of
+       radius 7 gives red 53 on row 0 in A0 and B1 alike.
+     - minor
+     - The specification says so, and that a sharp subject (radius 0 or 1)
+       is opaque up to the edge. Renormalizing a clipped disc in the slice
+       would change every blurred output near the edge, so it is not done.
+     - B1 directed run with a radius-0 opaque layer over a blurred one, every
+       column, stripe overlaps and frame edges
+     - planned
+   * - 22
+     - The error table counted every integer disc sum. Widened mattes step by
+       4 near full scale, so only radii 4, 6 and 7 have partly covered discs
+       at 4,091 or more (1, 3 and 7 sums), with errors of 3.9 (A0) and 3.0
+       (B1) parts in 4,096, not 4.8 and 3.2 at radii 2 to 7.
+     - minor
+     - The table gives the sums that widened mattes can make.
+     - the model's self-test recomputes the table
+     - planned
+   * - 23
+     - A fully covered disc reaches 4,091 only with a reciprocal of at least
+       the usual one at radii 5 to 7. A truncated reciprocal (885 at radius
+       7) gives 4,089, and the opaque layer is not exact.
+     - minor
+     - The specification gives the least reciprocal for each radius.
+     - the model's self-test over radius and reciprocal
+     - planned
+   * - 24
+     - A reciprocal above the usual one saturates a partly covered disc to
+       4,095, which B1 takes as opaque. In ``random_32x12`` (radius 5,
+       reciprocal 40,880) 135 of 768 outputs change by one code, though no
+       opaque layer is present.
+     - minor
+     - Accepted and stated in the specification. The compositor cannot tell
+       a saturated partial disc from a full one without a flag on its
+       ports.
+     - the B1 expected outputs of ``random_32x12``, written by the model
+     - planned
+   * - 25
+     - The B1 RTL failed 12 of 16 runs of the compositor's bench against its
+       A0 reference, and the committed cases hold A0's outputs. Four mutants
+       of the compare (thresholds 4,089, 4,090, 4,092 and 4,095 left out)
+       were caught by the random, stall, narrow, reset and throughput runs,
+       but the workload alone caught none.
+     - serious (bench)
+     - The model, the top bench's reference and the compositor bench's
+       reference take the stepping, the cases gain B1 outputs, and random
+       coverages are also drawn from 4,085 to 4,095.
+     - every bench run in B1, and the mutants of the B1 compositor
+     - planned
+   * - 26
+     - Only the kept share's three low bits change, since it is below 8 at
+       any coverage of 4,089 or more, and the compositor's worst B0 path
+       (+13.2 ps) starts at ``capture_keep[3]``.
+     - minor
+     - The ECO patches the cones of bits 0 to 2 alone and leaves the other
+       flops, their sizes and places as in B0.
+     - equivalence of the B1 netlists with the B1 RTL, sign-off timing of
+       ``bkh_comp_b1``
+     - planned

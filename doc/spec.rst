@@ -319,51 +319,67 @@ With the usual reciprocals a fully covered disc gives a coverage of 4,091
 to 4,094, depending on its radius, where exact scaling would give 4,092.
 In A0 and B0 an opaque layer therefore lets 2 to 5 parts in 4,096 of the
 layers behind it through, and black over a white layer of full coverage
-gives 1 rather than 0.
+gives 1 rather than 0 at most radii.
 
-=======  ======  ==========  ========  =======================
-radius   pixels  reciprocal  coverage  kept share in A0 and B0
-=======  ======  ==========  ========  =======================
-0 to 3   1 to 9  usual       4,092     4
-4        13      2,521       4,093     3
-5        21      1,560       4,091     5
-6        29      1,130       4,092     4
-7        37      886         4,094     2
-=======  ======  ==========  ========  =======================
+=======  ======  ==========  ========  ==========  =====================
+radius   pixels  usual       coverage  kept share  least reciprocal for
+                 reciprocal            A0 and B0   an opaque result, B1
+=======  ======  ==========  ========  ==========  =====================
+0, 1     1       32,768      4,092     4           32,756
+2        5       6,554       4,092     4           6,552
+3        9       3,641       4,092     4           3,640
+4        13      2,521       4,093     3           2,520
+5        21      1,560       4,091     5           1,560
+6        29      1,130       4,092     4           1,130
+7        37      886         4,094     2           886
+=======  ======  ==========  ========  ==========  =====================
 
 Opaque results (B1)
   B1 composites an opaque layer exactly. A result whose coverage is 4,091
   or more keeps nothing of the stored word, so each field becomes the
   result's own channel. Below 4,091 the over operation is A0's. 4,091 is the
   least coverage of a fully covered disc with the usual reciprocals (radius
-  5, 21 pixels). A reciprocal above the usual one can bring a partly covered
-  disc to 4,091 or more, and such a result counts as opaque too.
+  5, 21 pixels). A fully covered disc reaches it only with at least the
+  reciprocal in the last column of the table above, which for radii 5 to 7
+  is the usual one.
 
   Each lane registers the kept share ``4096 - a`` in its capture stage. B1
-  clears that register when ``a`` is 4,091 or more, which is ``a[11:3]`` all
-  ones and ``a[2] | (a[1] & a[0])``. The compare adds a few gates ahead of
-  the 13 flops of the kept share in each lane, so the ports, the latency in
+  clears it when ``a`` is 4,091 or more, which is ``a[11:3]`` all ones and
+  ``a[2] | (a[1] & a[0])``. At any coverage of 4,089 or more the share is
+  below 8 already, so only its three low bits change. The compare adds a few
+  gates ahead of three flops in each lane, and the ports, the latency in
   cycles, the pipeline depth, the macros and the throughput stay as in A0.
 
   Against exact compositing, which keeps ``4096 * (1 - D / (1023 * N))`` of
   each stored field for a disc sum ``D`` of the widened matte over ``N``
   pixels, the kept share is off by at most the figures below, in parts of
-  4,096 of the stored field. They come from every disc sum of every radius
-  with the usual reciprocals.
+  4,096 of the stored field. They cover every disc sum that widened mattes
+  can make, at every radius, with the usual reciprocals.
 
   ===============================  ===========  ====
   result coverage                  A0 and B0    B1
   ===============================  ===========  ====
   below 4,091                      5.5          5.5
-  4,091 or more, disc partly       4.8          3.2
-  covered (radius 2 to 7)
+  4,091 or more, disc partly       3.9          3.0
+  covered (radius 4, 6 and 7)
   disc fully covered               5            0
   ===============================  ===========  ====
 
-  An output changes from A0's only where a result of coverage 4,091 or
-  more meets a stored word that is not zero, so where an opaque layer lies
-  over a farther one in the same column. Every other output is A0's, bit
-  for bit.
+  Eleven disc sums reach 4,091 without covering the whole disc, one at
+  radius 4, three at radius 6 and seven at radius 7, such as 36 pixels at
+  matte 255 and one at 248 at radius 7. B1 counts them as opaque.
+
+  With the usual reciprocals an output changes from A0's only where a result
+  of coverage 4,091 or more meets a stored word that is not zero, so where
+  an opaque layer lies over a farther one in the same column. Every other
+  output is A0's, bit for bit. A reciprocal above the usual one can bring a
+  partly covered disc to 4,091 or more (a result saturates at 4,095), and
+  such a result counts as opaque too, which moves an output by a code or so.
+
+  A disc of radius 2 or more is clipped within three rows or columns of the
+  frame's edge, since pixels outside the frame count as empty. An opaque
+  subject there gives a partial coverage, and B1 composites it as A0 does.
+  A sharp subject (radius 0 or 1) is opaque up to the edge.
 
 Throughput
 ----------
