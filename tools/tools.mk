@@ -106,7 +106,9 @@ synth-comp-b1: build/bkh_comp_b1/synth/bkh_comp.v
 # build folder with its inputs one folder below. Scan is held off (scan_en 0) and scan outputs are taken
 # off both designs, since the chains are stitched after placement.
 # A job also reads the synthesis stages, which change only with the synthesis stamp.
-# $(1) level, $(2) job name, $(3) netlist to prove, $(4) level whose RTL is the reference (default $(1))
+# $(1) level, $(2) job name, $(3) netlist to prove, $(4) level whose RTL is the reference (default $(1)),
+# $(5) set when the job must find a difference: exit 1 with the verdict NOT-EQUIVALENT
+equivalence_end = $(if $(5),[ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' eqcheck.log,exit $$status)
 equivalence_command = rm -rf build/$(1)/$(2)/in build/$(1)/$(2)/out && mkdir -p build/$(1)/$(2)/in build/$(1)/$(2)/out && \
 	{ $(GATESYN) ref --top $(call level_top,$(1)) $(foreach lib,$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1)),--lib $(lib)) \
 		$(foreach box,$($(1)_BOXES),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
@@ -116,17 +118,17 @@ equivalence_command = rm -rf build/$(1)/$(2)/in build/$(1)/$(2)/out && mkdir -p 
 		--clocks "$($(1)_CLOCKS)" --resets "$($(1)_RESETS)" --libs "$(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))" \
 		--stages build/$(1)/synth/stages --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) && \
 	( cd $$(realpath build/$(1)/$(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-		status=$$?; tail -5 eqcheck.log; exit $$status ) && \
-	touch build/$(1)/$(2)/passed
+		status=$$?; tail -5 eqcheck.log; $(equivalence_end) ) && \
+	touch build/$(1)/$(2)/$(if $(5),differs,passed)
 equivalence_sources = $(call level_sources,$(or $(4),$(1))) tools/eqcheck_job.py $(SYNTH_CELL_LIBS) $(call level_macro_libs,$(1))
 
 define equivalence_rule
 SOURCE_STAMPS += build/$(1)/stamps/$(2).sources
 build/$(1)/stamps/$(2).sources: FORCE
-	$$(call write_stamp,$$@,$$(call stamp_settings,$$(call equivalence_command,$(1),$(2),$(3),$(4)),--threads $$(EQCHECK_THREADS)),$$(call equivalence_sources,$(1),,,$(4)))
+	$$(call write_stamp,$$@,$$(call stamp_settings,$$(call equivalence_command,$(1),$(2),$(3),$(4),$(5)),--threads $$(EQCHECK_THREADS)),$$(call equivalence_sources,$(1),,,$(4)))
 
-build/$(1)/$(2)/passed: build/$(1)/stamps/$(2).sources build/$(1)/stamps/synth.sources $(3) $(call level_made_files,$(or $(4),$(1)))
-	$$(call stage_run,build/$(1)/stamps/$(2).inputs,$$@,$$(call equivalence_command,$(1),$(2),$(3),$(4)))
+build/$(1)/$(2)/$(if $(5),differs,passed): build/$(1)/stamps/$(2).sources build/$(1)/stamps/synth.sources $(3) $(call level_made_files,$(or $(4),$(1)))
+	$$(call stage_run,build/$(1)/stamps/$(2).inputs,$$@,$$(call equivalence_command,$(1),$(2),$(3),$(4),$(5)))
 endef
 $(eval $(call equivalence_rule,bkh_slice,eq_synth,build/bkh_slice/synth/bkh_slice.v))
 $(eval $(call equivalence_rule,bkh_comp,eq_synth,build/bkh_comp/synth/bkh_comp.v))
@@ -152,6 +154,7 @@ eqcheck-placed-slice: build/bkh_slice/eq_placed/passed
 equiv-placed-slice: eqcheck-placed-slice
 
 # B1 AGAINST THE FROZEN RTL
-# The B1 netlist must differ from the frozen RTL. The job's failing points name the registers that the
-# B1 change reaches, and the functional patch copies their cones.
-$(eval $(call equivalence_rule,bkh_comp_b1,eq_frozen,build/bkh_comp_b1/synth/bkh_comp.v,bkh_comp))
+# The B1 netlist must differ from the frozen RTL; out/report.json holds the counterexample.
+$(eval $(call equivalence_rule,bkh_comp_b1,eq_frozen,build/bkh_comp_b1/synth/bkh_comp.v,bkh_comp,differs))
+.PHONY: eqcheck-comp-b1-frozen
+eqcheck-comp-b1-frozen: build/bkh_comp_b1/eq_frozen/differs
