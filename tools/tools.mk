@@ -158,3 +158,9 @@ equiv-placed-slice: eqcheck-placed-slice
 $(eval $(call equivalence_rule,bkh_comp_b1,eq_frozen,build/bkh_comp_b1/synth/bkh_comp.v,bkh_comp,differs))
 .PHONY: eqcheck-comp-b1-frozen
 eqcheck-comp-b1-frozen: build/bkh_comp_b1/eq_frozen/differs
+
+# The same two jobs on the B1 compositor's routed netlist, the B0 layout with the patch.
+$(eval $(call equivalence_rule,bkh_comp_b1,eq_final,build/bkh_comp_b1/final/bkh_comp.v))
+$(eval $(call equivalence_rule,bkh_comp_b1,eq_final_frozen,build/bkh_comp_b1/final/bkh_comp.v,bkh_comp,differs))
+.PHONY: eqcheck-comp-b1-final
+eqcheck-comp-b1-final: build/bkh_comp_b1/eq_final/passed build/bkh_comp_b1/eq_final_frozen/differs
