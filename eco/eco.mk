@@ -103,6 +103,8 @@ $(call view_stages,bkh_comp,bkh_comp_b1)
 # The top's B1 layout is its B0 layout, streamed with the B1 compositor.
 ECO_VIEWS_bkh_top_b1 := build/bkh_slice_b0/views/bkh_slice.lef build/bkh_slice_b0/views/bkh_slice_SS.lib \
                         build/bkh_comp_b1/views/bkh_comp.lef build/bkh_comp_b1/views/bkh_comp_SS.lib
+ECO_VIEW_FILES_bkh_top_b1 := $(ECO_VIEWS_bkh_top_b1) build/bkh_slice_b0/views/bkh_slice_TT.lib build/bkh_slice_b0/views/bkh_slice_FF.lib \
+                             build/bkh_comp_b1/views/bkh_comp_TT.lib build/bkh_comp_b1/views/bkh_comp_FF.lib
 ECO_GDS_PARTS_bkh_top_b1 := build/bkh_slice_b0/final/bkh_slice.gds build/bkh_comp_b1/final/bkh_comp.gds
 b1_top_copy = mkdir -p build/bkh_top_b1/final && $(foreach file,$(notdir $(call eco_outputs,bkh_top,bkh_top_b0)),cp build/bkh_top_b0/final/$(file) build/bkh_top_b1/final/$(file) &&) true
 $(eval $(call layout_stage,bkh_top_b1,copy,$$(b1_top_copy),$(call eco_outputs,bkh_top,bkh_top_b1), \

@@ -8,7 +8,7 @@
 # with the kit's via resistances, which the flow's one extraction leaves out.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_STEPPINGS := a0 b0
+HANDOFF_STEPPINGS := a0 b0 b1
 HANDOFF_LEVELS := bkh_top bkh_slice bkh_comp
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -20,18 +20,21 @@ MAGICK ?= magick
 # build/signoff/CONFIGURATION. Another set of runs: HANDOFF_RUNS=build/signoff/PREFIX
 HANDOFF_RUNS ?= build/signoff/
 
-handoff_suffix_a0 :=
-handoff_suffix_b0 := _b0
 handoff_views_a0 = $(FINAL_VIEWS_bkh_top)
-handoff_views_b0 = $(ECO_VIEWS_bkh_top)
+handoff_views_b0 = $(ECO_VIEWS_bkh_top_b0)
+handoff_views_b1 = $(ECO_VIEWS_bkh_top_b1)
 handoff_view_files_a0 = $(FINAL_VIEW_FILES_bkh_top)
-handoff_view_files_b0 = $(ECO_VIEW_FILES_bkh_top)
+handoff_view_files_b0 = $(ECO_VIEW_FILES_bkh_top_b0)
+handoff_view_files_b1 = $(ECO_VIEW_FILES_bkh_top_b1)
 handoff_extra_sdc_a0 :=
 handoff_extra_sdc_b0 := eco/b0.sdc
+handoff_extra_sdc_b1 := eco/b0.sdc
 
-# $(call handoff_def,LEVEL,STEPPING) and $(call handoff_run,LEVEL,STEPPING)
-handoff_def = build/$(1)$(handoff_suffix_$(2))/final/$(1).def
-handoff_run = $(HANDOFF_RUNS)$(1)$(handoff_suffix_$(2))
+# A level's configuration and build folder in a stepping: B1 keeps the B0 slice.
+# $(call handoff_config,LEVEL,STEPPING), $(call handoff_def,LEVEL,STEPPING) and $(call handoff_run,LEVEL,STEPPING)
+handoff_config = $(1)$(if $(filter a0,$(2)),,$(if $(and $(filter b1,$(2)),$(filter bkh_slice,$(1))),_b0,_$(2)))
+handoff_def = build/$(call handoff_config,$(1),$(2))/final/$(1).def
+handoff_run = $(HANDOFF_RUNS)$(call handoff_config,$(1),$(2))
 
 # A file of a sign-off run is never made here.
 $(HANDOFF_RUNS)%:
@@ -51,7 +54,7 @@ endef
 define handoff_netlist
 $(HANDOFF_DIR)/$(1)/$(2).v: $(call handoff_def,$(2),$(1)) flow/top_views.tcl $(filter %.lef,$(handoff_view_files_$(1)))
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	FLOW_LEVEL=$(2) FLOW_OUT=build/$(2)$(handoff_suffix_$(1))/place FLOW_BLOCK_VIEWS="$(filter %.lef,$(handoff_views_$(1)))" \
+	FLOW_LEVEL=$(2) FLOW_OUT=build/$(call handoff_config,$(2),$(1))/place FLOW_BLOCK_VIEWS="$(filter %.lef,$(handoff_views_$(1)))" \
 	  HANDOFF_VIEW=netlist HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_DEF=$(call handoff_def,$(2),$(1)) \
 	  $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/top_views.tcl > $(HANDOFF_DIR)/$(1)/logs/netlist_$(2).log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/$(1)/logs/netlist_$(2).log; rm -f $$@; exit 1; }
@@ -60,7 +63,7 @@ endef
 define handoff_rules
 # GDS
 # The top's stream already holds the partitions' layouts.
-$(HANDOFF_DIR)/$(1)/bkh_top.gds: build/bkh_top$(handoff_suffix_$(1))/final/bkh_top.gds
+$(HANDOFF_DIR)/$(1)/bkh_top.gds: build/$(call handoff_config,bkh_top,$(1))/final/bkh_top.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -73,7 +76,7 @@ $(HANDOFF_DIR)/$(1)/bkh_top_%.lib: $(call handoff_def,bkh_top,$(1)) flow/top_vie
     $(handoff_view_files_$(1)) $(call handoff_run,bkh_top,$(1))/parasitics/%.spef $(call handoff_run,bkh_top,$(1))/timing/func/%/effective.sdc
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	@test ! $(call handoff_def,bkh_top,$(1)) -nt $(call handoff_run,bkh_top,$(1))/parasitics/$$*.spef || { echo "handoff: the run is older than the layout"; exit 1; }
-	FLOW_CORNER=$$* FLOW_LEVEL=bkh_top FLOW_OUT=build/bkh_top$(handoff_suffix_$(1))/place FLOW_SDC=constraints/bkh_top.func.sdc \
+	FLOW_CORNER=$$* FLOW_LEVEL=bkh_top FLOW_OUT=build/$(call handoff_config,bkh_top,$(1))/place FLOW_SDC=constraints/bkh_top.func.sdc \
 	  FLOW_BLOCK_VIEWS="$(handoff_views_$(1))" HANDOFF_VIEW=abstract HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
 	  HANDOFF_DEF=$(call handoff_def,bkh_top,$(1)) HANDOFF_EXTRA_SDC=$(handoff_extra_sdc_$(1)) \
 	  HANDOFF_SPEF=$(call handoff_run,bkh_top,$(1))/parasitics/$$*.spef \
@@ -88,7 +91,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/bkh_top.$(mode).$(corner).sdc,$(call handoff_run,bkh_top,$(1))/timing/$(mode)/$(corner)/effective.sdc,$(call handoff_def,bkh_top,$(1))))))
 
 # SCAN CHAINS
-# B0 adds no flop and keeps the A0 chains.
+# B0 and B1 add no flop and keep the A0 chains.
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/reports/scan_chains_$(level).txt,build/$(level)/place/scan_chains.txt)))
 
 HANDOFF_FILES_$(1) := $(HANDOFF_DIR)/$(1)/bkh_top.gds $(HANDOFF_DIR)/$(1)/bkh_top.lef \
@@ -114,13 +117,13 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS $(HANDOFF_DIR)/$(1)/reports/clocks_
 # CHECKS AGAINST WHAT SIGN-OFF JUDGED
 check-handoff-$(1): handoff-$(1)
 	@status=0; \
-	python3 scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/$(1)/bkh_top.gds --config signoff/bkh_top$(handoff_suffix_$(1)).toml || status=1; \
-	python3 scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/$(1)/bkh_top.lef --config signoff/bkh_top$(handoff_suffix_$(1)).toml || status=1; \
+	python3 scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/$(1)/bkh_top.gds --config signoff/$(call handoff_config,bkh_top,$(1)).toml || status=1; \
+	python3 scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/$(1)/bkh_top.lef --config signoff/$(call handoff_config,bkh_top,$(1)).toml || status=1; \
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_handoff_netlist.py --netlist $(HANDOFF_DIR)/$(1)/$(level).v \
-	  --config signoff/$(level)$(handoff_suffix_$(1)).toml --run $(call handoff_run,$(level),$(1)) || status=1;) \
+	  --config signoff/$(call handoff_config,$(level),$(1)).toml --run $(call handoff_run,$(level),$(1)) || status=1;) \
 	python3 scripts/check_handoff_liberty.py $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(1)/bkh_top_$(corner).lib \
 	  --reference $(corner)=$(HANDOFF_DIR)/$(1)/reports/clock_reference_$(corner).txt) \
-	  $(foreach sdc,constraints/bkh_top.func.sdc $(handoff_extra_sdc_$(1)),--sdc $(sdc)) --config signoff/bkh_top$(handoff_suffix_$(1)).toml || status=1; \
+	  $(foreach sdc,constraints/bkh_top.func.sdc $(handoff_extra_sdc_$(1)),--sdc $(sdc)) --config signoff/$(call handoff_config,bkh_top,$(1)).toml || status=1; \
 	exit $$$$status
 endef
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval $(call handoff_rules,$(stepping))))
@@ -134,7 +137,7 @@ check-handoff: $(addprefix check-handoff-,$(HANDOFF_STEPPINGS))
 # parasitics alone give what the hand-off takes: the final netlist that
 # sign-off proves, its parasitics and the constraints as it read them. Use
 # them with HANDOFF_RUNS=build/signoff/handoff_.
-HANDOFF_CONFIGS := $(foreach stepping,$(HANDOFF_STEPPINGS),$(addsuffix $(handoff_suffix_$(stepping)),$(HANDOFF_LEVELS)))
+HANDOFF_CONFIGS := $(sort $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_config,$(level),$(stepping)))))
 .PHONY: handoff-runs
 handoff-runs:
 	@mkdir -p build/signoff
