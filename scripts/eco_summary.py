@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the B0 ECO per level, from a build folder."""
+"""Table of the B0 or B1 ECO per level, from a build folder."""
 import argparse
 import json
 import re
@@ -7,14 +7,17 @@ import sys
 from pathlib import Path
 
 LEVELS = ["bkh_slice", "bkh_comp", "bkh_top"]
+B1_LEVELS = ["bkh_comp"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_floorplan  # noqa: E402
 
 
 def fail(message):
     sys.exit(f"eco_summary: {message}")
 
 
-def counts(build, level):
-    path = build / f"{level}_b0" / "eco_cells.txt"
+def counts(build, level, folder):
+    path = build / folder / "eco_cells.txt"
     if not path.is_file():
         fail(f"no {path}")
     found = {}
@@ -29,8 +32,8 @@ def counts(build, level):
     return found
 
 
-def timing(build, level):
-    path = build / f"{level}_b0" / "logs" / "eco.log"
+def timing(build, level, folder):
+    path = build / folder / "logs" / "eco.log"
     if not path.is_file():
         fail(f"no {path}")
     phase = None
@@ -70,6 +73,24 @@ def slowest(build, config):
     fail(f"{path}: no slew/func/SS item")
 
 
+def against_a0(build, level, folder):
+    """Standard cells added, resized, moved and removed from the A0 layout to the stepping's."""
+    components = []
+    for path in (build / level / "final" / f"{level}.def", build / folder / "final" / f"{level}.def"):
+        if not path.is_file():
+            fail(f"no {path}")
+        design = check_floorplan.read_def(str(path))
+        components.append({name: (item["master"], item["x"], item["y"]) for name, item in design["components"].items()
+                           if not item["master"].startswith(("FILLER", "DECAP", "TAPCELL", "fakeram", "bkh_"))})
+    before, after = components
+    added = len(set(after) - set(before))
+    removed = len(set(before) - set(after))
+    common = set(after) & set(before)
+    resized = sum(1 for name in common if after[name][0] != before[name][0])
+    moved = sum(1 for name in common if after[name][0] == before[name][0] and after[name][1:] != before[name][1:])
+    return len(before), added, resized, moved, removed
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -82,13 +103,16 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build", type=Path)
+    parser.add_argument("--stepping", default="b0", choices=("b0", "b1"))
     args = parser.parse_args()
+    if args.stepping == "b1":
+        return b1_tables(args.build)
 
     cells = []
     slow = []
     for level in LEVELS:
-        count = counts(args.build, level)
-        times = timing(args.build, level)
+        count = counts(args.build, level, f"{level}_b0")
+        times = timing(args.build, level, f"{level}_b0")
         cells.append([f"``{level}``", f"{count['start_cells']:,.0f}", f"{count['added']:,.0f}",
                       f"{count['resized']:,.0f}", f"{count['moved']:,.0f}", f"{count['removed']:,.0f}",
                       f"{count['touched_pct']:.1f}%",
@@ -102,6 +126,33 @@ def main():
                  "setup SS, ps", "hold FF, ps", "hold cells"], cells))
     print()
     print(table(["level", "A0 slowest", "pin", "B0 slowest", "pin"], slow))
+
+
+def b1_tables(build):
+    cells = []
+    against = []
+    slow = []
+    for level in B1_LEVELS:
+        count = counts(build, level, f"{level}_b1")
+        times = timing(build, level, f"{level}_b1")
+        cells.append([f"``{level}``", f"{count['start_cells']:,.0f}", f"{count['added']:,.0f}",
+                      f"{count['resized']:,.0f}", f"{count['moved']:,.0f}", f"{count['removed']:,.0f}",
+                      f"{count['touched_pct']:.2f}%",
+                      f"{times[('before', 'setup_wns_SS_ps')]:+.1f} / {times[('after', 'setup_wns_SS_ps')]:+.1f}",
+                      f"{times[('before', 'hold_wns_FF_ps')]:+.1f} / {times[('after', 'hold_wns_FF_ps')]:+.1f}",
+                      f"{times[('after', 'hold_cell_area_pct')]:.1f}%"])
+        start, added, resized, moved, removed = against_a0(build, level, f"{level}_b1")
+        share = 100.0 * (added + resized + moved + removed) / start
+        against.append([f"``{level}``", f"{start:,}", f"{added:,}", f"{resized:,}", f"{moved:,}", f"{removed:,}", f"{share:.2f}%"])
+        b0_pin, b0_ps = slowest(build, f"{level}_b0")
+        b1_pin, b1_ps = slowest(build, f"{level}_b1")
+        slow.append([f"``{level}``", f"{b0_ps:.1f} ps", f"``{b0_pin}``", f"{b1_ps:.1f} ps", f"``{b1_pin}``"])
+    print(table(["level", "B0 cells", "added", "resized", "moved", "removed", "changed",
+                 "setup SS, ps", "hold FF, ps", "hold cells"], cells))
+    print()
+    print(table(["level", "A0 cells", "added", "resized", "moved", "removed", "changed"], against))
+    print()
+    print(table(["level", "B0 slowest", "pin", "B1 slowest", "pin"], slow))
 
 
 if __name__ == "__main__":
