@@ -1058,6 +1058,30 @@ B0 ECO
   (``build/LEVEL_b0/eco_cells.txt``) in the release build of commit
   ``a434860`` (release 1.0).
 
+B1 ECO
+  B1 changes the compositor alone (Compositor, Opaque results (B1)). It is a
+  scripted stage on the routed B0 compositor, and the clock tree, macros,
+  pins, outline and partition budgets stay as B0 left them. The slice keeps
+  its B0 layout, and the top keeps its B0 layout with the B1 compositor's
+  views and layout inside it.
+
+  - Synthesis of the B1 RTL gives the netlist that the patch is copied
+    from. The stage takes the fan-in cones of the registers whose next state
+    B1 changes, the kept share's bits 0 to 2 in each lane, down to the
+    registers, macros and ports that feed them, and joins them to the nets
+    of those registers in the database by name. Buffers are not copied, since
+    repair buffers the nets again.
+  - Synthesis of the whole compositor restructures logic far from the
+    change, so the changed registers are named rather than found by
+    comparing netlists. The equivalence checks of the patched netlist
+    against the B1 RTL show that the list is complete, and the same check
+    against the frozen RTL fails.
+  - Each new cell starts at the mean place of the cells it joins, and the
+    old gates that then drive nothing are removed.
+  - The B0 repairs, legalization with the unchanged cells locked, routing
+    of the changed nets and fill then run as in B0, with B0's constraints
+    and margins.
+
 Estimates
   Areas and cell counts are exact for their netlists. Every timing figure
   of a path through a macro rests on the typical-only view of the line
