@@ -3,10 +3,11 @@ Bradinga-BKH integration notes
 
 Bradinga-BKH is a hard block of the phone ISP that renders portrait-mode
 depth of field. The scaler feeds it on its west edge and the write DMA takes
-its four output streams on its east edge. The block is delivered in two
-steppings from one repository: A0 at the original figures, and B0, an ECO on
-the routed A0 layouts for the production stepping. Both have the same
-outline, pins, clock tree and power grid.
+its four output streams on its east edge. The block is delivered in three
+steppings from one repository: A0 at the original figures, B0, an ECO on
+the routed A0 layouts for the production stepping, and B1, B0 with an
+opaque layer composited exactly. All three have the same outline, pins,
+clock tree and power grid.
 
 These notes give what chip integration needs to place, connect, clock,
 reset, test and power the block. Figures name the run that gave them, and
@@ -16,8 +17,9 @@ are built by ``make handoff``. They are never committed.
 Hand-off views
 --------------
 
-``make handoff`` writes one folder per stepping, ``build/handoff/a0`` and
-``build/handoff/b0``, with a ``SHA256SUMS`` list of its files.
+``make handoff`` writes one folder per stepping, ``build/handoff/a0``,
+``build/handoff/b0`` and ``build/handoff/b1``, with a ``SHA256SUMS`` list of
+its files.
 
 ==========================================  ==========================================================
 file                                        contents
@@ -359,6 +361,26 @@ level            A0 cells  added  resized  moved  changed
   the top's drop.
 - The B0 netlists differ from A0's by the added and resized cells. Each is
   proved equal to the same synthesized netlist.
+
+B1 stepping
+-----------
+
+B1 is B0 with one functional change: an opaque layer hides what lies behind
+it exactly (specification, Compositor, Opaque results (B1)). Only the
+compositor changes, by an ECO on its routed B0 layout. For integration:
+
+- Ports, pins, outline, clock tree, power grid, budgets, latency and
+  throughput are B0's. The B1 LEF is B0's, byte for byte.
+- The top's own layout is its B0 layout. The block's B1 GDS, timing models,
+  netlists and parasitics replace B0's, and ``make handoff`` writes them to
+  ``build/handoff/b1``.
+- Output pixels differ from B0's only where a result of coverage 4,091 or
+  more lies over a farther layer in the same column. Software that wants an
+  opaque subject to hide the background must program at least the usual
+  reciprocal for its radius (the specification gives the least value per
+  radius). A sharp subject (radius 0 or 1) is opaque up to the frame's
+  edge, a blurred one only from three pixels inside it.
+- The programming sequence and the registers are unchanged.
 
 Programming
 -----------
