@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 BINS = 16
 THRESHOLDS = BINS - 1
@@ -8,6 +9,8 @@ RESULT_MAX = 4095
 FIELD_MAX = 65535
 RECORD_BITS = 42
 SETTING_WORDS = 1 + BINS
+STEPPINGS = ("a0", "b0", "b1")
+OPAQUE_COVERAGE = 4091  # B1 keeps nothing of the stored word from here on
 
 
 @dataclass
@@ -230,13 +233,22 @@ def bin_results(frames, settings_list, stripe, window_rows=7):
 
 # COMPOSITOR
 
-def over(fields, result, first):
+def kept_share(coverage, stepping="a0"):
+    """Share of each stored field, in parts of 4,096, that the over operation keeps."""
+    if stepping not in STEPPINGS:
+        raise ValueError(f"stepping {stepping} is not one of {', '.join(STEPPINGS)}")
+    if stepping == "b1" and coverage >= OPAQUE_COVERAGE:
+        return 0
+    return 4096 - coverage
+
+
+def over(fields, result, first, stepping="a0"):
     """New running fields (CR, CG, CB, CA) after one result."""
     if first:
         fields = (0, 0, 0, 0)
     channels = unpack_result(result)
-    coverage = channels[3]
-    return tuple(min(FIELD_MAX, channel + ((4096 - coverage) * stored + 2048) // 4096)
+    kept = kept_share(channels[3], stepping)
+    return tuple(min(FIELD_MAX, channel + (kept * stored + 2048) // 4096)
                  for channel, stored in zip(channels, fields))
 
 
@@ -247,7 +259,7 @@ def final(fields):
     return tuple(min(PIXEL_MAX, (color * 1023 + coverage // 2) // coverage) for color in (red, green, blue))
 
 
-def compose(results, stripe_width_list):
+def compose(results, stripe_width_list, stepping="a0"):
     """Output words of one lane: (tdata, tlast), given its results and the stripe width of each frame."""
     outputs = []
     frame = -1
@@ -260,7 +272,7 @@ def compose(results, stripe_width_list):
             row = 0
             column = 0
         stripe_width = stripe_width_list[frame]
-        fields = over(accumulators.get(column, (0, 0, 0, 0)), result, first)
+        fields = over(accumulators.get(column, (0, 0, 0, 0)), result, first, stepping)
         if last:
             red, green, blue = final(fields)
             outputs.append((pack_output(red, green, blue, row), int(column == stripe_width - 1)))
@@ -291,7 +303,7 @@ def split_frames(pixels, settings_list):
     return frames
 
 
-def run(pixels, settings_list, window_rows=7):
+def run(pixels, settings_list, window_rows=7, stepping="a0"):
     """The four output streams, each a list of (tdata, tlast)."""
     for settings in settings_list:
         settings.check()
@@ -300,9 +312,34 @@ def run(pixels, settings_list, window_rows=7):
     streams = []
     for stripe in range(STRIPES):
         results = bin_results(frames, settings_list, stripe, window_rows)
-        streams.append(compose(results, widths))
+        streams.append(compose(results, widths, stepping))
     return streams
 
 
 def reference_reciprocals(radii, window_rows=7):
     return [min(65535, round(32768 / disc_count(radius, window_rows))) for radius in radii]
+
+
+# KEPT SHARE AGAINST EXACT COMPOSITING
+
+def kept_share_errors(window_rows=7):
+    """Worst |kept share - exact| in parts of 4,096 by coverage class, over every disc sum of every radius."""
+    worst = {stepping: {"below": Fraction(0), "partial": Fraction(0), "full": Fraction(0)}
+             for stepping in ("a0", "b1")}
+    for radius in range(8):
+        pixels = disc_count(radius, window_rows)
+        reciprocal = reference_reciprocals([radius], window_rows)[0]
+        full_sum = PIXEL_MAX * pixels
+        for disc_sum in range(full_sum + 1):
+            coverage = scale(disc_sum, reciprocal)
+            exact = Fraction(4096 * (full_sum - disc_sum), full_sum)
+            if disc_sum == full_sum:
+                group = "full"
+            elif coverage >= OPAQUE_COVERAGE:
+                group = "partial"
+            else:
+                group = "below"
+            for stepping, table in worst.items():
+                error = abs(kept_share(coverage, stepping) - exact)
+                table[group] = max(table[group], error)
+    return worst

@@ -16,6 +16,11 @@ DISC_TABLE = {
     7: ([3, 3, 2, 1], 37),
 }
 
+# Coverage of a fully covered disc with the usual reciprocals, and the kept share's worst error against exact
+# compositing (A0, B1), typed in from the specification's tables
+FULL_COVERAGE = {0: 4092, 1: 4092, 2: 4092, 3: 4092, 4: 4093, 5: 4091, 6: 4092, 7: 4094}
+KEPT_SHARE_ERRORS = {"below": (5.5, 5.5), "partial": (4.8, 3.2), "full": (5, 0)}
+
 failures = []
 
 
@@ -89,6 +94,87 @@ def test_bin_rule():
     check(bkh.bin_of(64, thresholds) == 1, "at first threshold")
     check(bkh.bin_of(500, [600] + [0] * 14) == 14, "unsorted thresholds")
     return "bin rule"
+
+
+def test_full_coverage():
+    for radius, coverage in FULL_COVERAGE.items():
+        reciprocal = bkh.reference_reciprocals([radius])[0]
+        got = bkh.scale(bkh.PIXEL_MAX * bkh.disc_count(radius), reciprocal)
+        check(got == coverage, f"full coverage of radius {radius} is {got}, not {coverage}")
+        check(bkh.kept_share(got, "a0") == 4096 - coverage, f"A0 kept share at radius {radius}")
+        check(bkh.kept_share(got, "b0") == 4096 - coverage, f"B0 kept share at radius {radius}")
+        check(bkh.kept_share(got, "b1") == 0, f"B1 kept share at radius {radius}")
+    for coverage in range(4096):
+        opaque = coverage >= bkh.OPAQUE_COVERAGE
+        logic = coverage >> 3 == 0x1FF and bool(coverage >> 2 & 1 or coverage >> 1 & coverage & 1)
+        check(opaque == logic, f"opaque compare at coverage {coverage}")
+        expected = 0 if opaque else 4096 - coverage
+        check(bkh.kept_share(coverage, "b1") == expected, f"B1 kept share at coverage {coverage}")
+    return "full coverage per radius, kept share and the opaque compare at every coverage"
+
+
+def test_kept_share_errors():
+    worst = bkh.kept_share_errors()
+    figures = []
+    for group, (a0, b1) in KEPT_SHARE_ERRORS.items():
+        got = (round(float(worst["a0"][group]), 1), round(float(worst["b1"][group]), 1))
+        check(got == (a0, b1), f"kept share error {group}: A0 {got[0]}, B1 {got[1]}, specified {a0}, {b1}")
+        figures.append(f"{group} {got[0]}/{got[1]}")
+    return "kept share against exact compositing, A0/B1: " + ", ".join(figures)
+
+
+def test_black_over_white():
+    for black_radius, black_coverage in FULL_COVERAGE.items():
+        for white_coverage in FULL_COVERAGE.values():
+            white = bkh.pack_result(white_coverage, white_coverage, white_coverage, white_coverage)
+            black = bkh.pack_result(0, 0, 0, black_coverage)
+            # A kept share of 2 (radius 7) rounds the white away in A0 as well
+            leak = 1 if 4096 - black_coverage > 2 else 0
+            for stepping, value in (("a0", leak), ("b0", leak), ("b1", 0)):
+                fields = bkh.over(bkh.over((0, 0, 0, 0), white, True, stepping), black, False, stepping)
+                check(bkh.final(fields) == (value,) * 3,
+                      f"black of radius {black_radius} over white in {stepping}: {bkh.final(fields)}")
+    return "black over white of full coverage gives 1 in A0 and B0 (0 for black of radius 7), 0 in B1"
+
+
+def test_b1_changes_only_opaque():
+    generator = random.Random(5)
+    width = 6
+    results = []
+    for row in range(40):
+        sweeps = generator.randrange(1, 6)
+        for sweep in range(sweeps):
+            for column in range(width):
+                coverage = generator.choice([generator.randrange(4096), generator.randrange(4085, 4096), 0])
+                colors = [generator.randrange(coverage + 1) for _ in range(3)]
+                results.append((bkh.pack_result(*colors, coverage), int(sweep == 0), int(sweep == sweeps - 1),
+                                int(column == width - 1), int(row == 0 and sweep == 0 and column == 0)))
+    a0 = bkh.compose(results, [width], "a0")
+    b1 = bkh.compose(results, [width], "b1")
+    check(bkh.compose(results, [width], "b0") == a0, "B0 differs from A0")
+
+    # pixels where an opaque result met a stored word that was not zero
+    touched = []
+    fields = {}
+    met = {}
+    column = 0
+    for result, first, last, end, _ in results:
+        if first:
+            fields[column] = (0, 0, 0, 0)
+            met[column] = False
+        coverage = bkh.unpack_result(result)[3]
+        met[column] = met[column] or (coverage >= bkh.OPAQUE_COVERAGE and any(fields[column]))
+        fields[column] = bkh.over(fields[column], result, first)
+        if last:
+            touched.append(met[column])
+        column = 0 if end else column + 1
+    changed = 0
+    for index, (before, after) in enumerate(zip(a0, b1)):
+        if before != after:
+            changed += 1
+            check(touched[index], f"pixel {index} changed in B1 with no opaque result over a stored word")
+    check(changed > 0, "no pixel changed in B1")
+    return f"B1 changes a pixel only under an opaque result over a stored word ({changed} of {len(a0)} changed)"
 
 
 # WHOLE BLOCK
@@ -173,6 +259,43 @@ def test_opaque_over():
     return "opaque layer over another, within 1, single layer exact"
 
 
+def test_opaque_exact_in_b1():
+    generator = random.Random(3)
+    width = 32
+    height = 9
+    thresholds = [512] + [1023] * 14
+    image = []
+    near = set()
+    for row in range(height):
+        pixels = []
+        for column in range(width):
+            stripe_edge = min(abs(column - 8 * stripe) for stripe in range(5)) < 3
+            if row in (0, height - 1) or column in (0, width - 1) or stripe_edge or generator.random() < 0.2:
+                near.add((row, column))
+                pixels.append(bkh.pack_pixel(*(generator.randrange(1024) for _ in range(3)), 100, 255))
+            else:
+                pixels.append(bkh.pack_pixel(*(generator.randrange(1024) for _ in range(3)), 900, 255))
+        image.append(pixels)
+
+    # radius 0 keeps the near layer opaque where the frame clips every larger disc
+    settings = settings_for(width, height, 7, thresholds)
+    settings.radii[0] = 0
+    settings.reciprocals = bkh.reference_reciprocals(settings.radii)
+    streams = {stepping: bkh.run(pixels_of(image), [settings], stepping=stepping) for stepping in ("a0", "b1")}
+    for stripe in range(4):
+        for index in range(len(streams["b1"][stripe])):
+            row = index // 8
+            column = stripe * 8 + index % 8
+            if (row, column) not in near:
+                continue
+            wanted = image[row][column]
+            for color in range(3):
+                exact = channel(wanted, color)
+                check(channel(streams["b1"][stripe][index][0], color) == exact, f"B1 near pixel {row}, {column}")
+                check(abs(channel(streams["a0"][stripe][index][0], color) - exact) <= 1, f"A0 near pixel {row}, {column}")
+    return "opaque near layer of radius 0 over a blurred far layer, exact in B1 and within 1 in A0"
+
+
 def test_over_saturates():
     fields = (0, 0, 0, 0)
     full = bkh.pack_result(4095, 4095, 4095, 0)
@@ -237,10 +360,15 @@ TESTS = [
     test_premultiply,
     test_disc_table,
     test_bin_rule,
+    test_full_coverage,
+    test_kept_share_errors,
+    test_black_over_white,
+    test_b1_changes_only_opaque,
     test_white_at_partial_matte,
     test_flat_wall,
     test_frame_corners,
     test_opaque_over,
+    test_opaque_exact_in_b1,
     test_over_saturates,
     test_structure,
     test_window_rows_five,
