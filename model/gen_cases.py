@@ -97,6 +97,58 @@ def all_bins(generator):
     return settings, 1, pixels
 
 
+def black_over_white(generator):
+    width = 32
+    height = 10
+    settings = reference_settings(width, height, FAR_NEAR, [0] + [7] * 15)
+    pixels = []
+    for row in range(height):
+        for column in range(width):
+            black = row % 4 == 1 and column % 5 == (row // 4) % 5 or (row, column) in ((0, 0), (9, 31), (5, 8))
+            if black:
+                pixels.append(bkh.pack_pixel(0, 0, 0, 100, 255))
+            else:
+                pixels.append(bkh.pack_pixel(1023, 1023, 1023, 1000, 255))
+    return settings, 1, pixels
+
+
+def opaque_edges(generator):
+    width = 64
+    height = 9
+    settings = reference_settings(width, height, FAR_NEAR, [0] + [7] * 15)
+    pixels = []
+    for row in range(height):
+        for column in range(width):
+            boundary = column % 16 in (0, 15)
+            edge = row in (0, height - 1)
+            if boundary or edge or generator.random() < 0.05:
+                pixels.append(bkh.pack_pixel(generator.randrange(1024), generator.randrange(1024),
+                                             generator.randrange(1024), 100, 255))
+            else:
+                pixels.append(bkh.pack_pixel(generator.randrange(1000, 1024), generator.randrange(1000, 1024),
+                                             generator.randrange(1000, 1024), 900, 255))
+    return settings, 1, pixels
+
+
+def partial_over(generator):
+    width = 32
+    height = 8
+    settings = reference_settings(width, height, [300, 600] + [1023] * 13, [2, 5, 7] + [0] * 13)
+    settings.reciprocals[1] += 120
+    pixels = []
+    for row in range(height):
+        for column in range(width):
+            if 6 <= column < 26 and 1 <= row < 7:
+                depth = 400
+                matte = 255 if generator.random() < 0.85 else generator.randrange(150, 255)
+            else:
+                depth = generator.choice([100, 900])
+                matte = generator.choice([255, generator.randrange(1, 256)])
+            pixels.append(bkh.pack_pixel(generator.randrange(1024), generator.randrange(1024),
+                                         generator.randrange(1024), depth, matte))
+    return settings, 1, pixels
+
+
 CASES = {
     "edges_16x8": edges,
     "white_matte50": white_matte50,
@@ -104,6 +156,9 @@ CASES = {
     "narrow_8x1": narrow,
     "random_32x12": random_small,
     "all_bins_64x8": all_bins,
+    "black_over_white": black_over_white,
+    "opaque_edges": opaque_edges,
+    "partial_over": partial_over,
 }
 
 
@@ -112,15 +167,16 @@ CASES = {
 def case_files(name):
     generator = random.Random(name)
     settings, frame_count, pixels = CASES[name](generator)
-    streams = bkh.run(pixels, [settings] * frame_count)
     config = [frame_count, settings.width, settings.height]
     config += settings.thresholds + settings.radii + settings.reciprocals
     files = {
         "config.hex": [f"{value:x}" for value in config],
         "pixels.hex": [f"{pixel:012x}" for pixel in pixels],
     }
-    for stripe, stream in enumerate(streams):
-        files[f"out{stripe}.hex"] = [f"{last << 40 | word:011x}" for word, last in stream]
+    for stepping, folder in (("a0", ""), ("b1", "b1/")):
+        streams = bkh.run(pixels, [settings] * frame_count, stepping=stepping)
+        for stripe, stream in enumerate(streams):
+            files[f"{folder}out{stripe}.hex"] = [f"{last << 40 | word:011x}" for word, last in stream]
     return {file_name: "\n".join(lines) + "\n" for file_name, lines in files.items()}
 
 
@@ -139,13 +195,13 @@ def main():
                 if not path.exists() or path.read_text() != text:
                     stale.append(str(path))
             else:
-                directory.mkdir(parents=True, exist_ok=True)
+                path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
     if arguments.check:
         for path in stale:
             print(f"stale or missing: {path}")
-        print(f"{len(CASES) - len({Path(path).parent for path in stale})} passed, "
-              f"{len({Path(path).parent for path in stale})} failed")
+        failed = {Path(path).relative_to(arguments.out).parts[0] for path in stale}
+        print(f"{len(CASES) - len(failed)} passed, {len(failed)} failed")
         return 1 if stale else 0
     print(f"wrote {len(CASES)} cases to {arguments.out}")
     return 0
