@@ -22,6 +22,10 @@ module bkh_tb;
   localparam int PATTERN_EMPTY = 7;
   localparam int PATTERN_FILE = 8;
   localparam int PATTERN_BIN_PER_ROW = 9;
+  localparam int PATTERN_BLACK_DOTS = 10;
+  localparam int PATTERN_OPAQUE_EDGES = 11;
+  localparam int PATTERN_PARTIAL = 12;
+  localparam int NEAR_DEPTH = 100;  // bin 0 under the opaque tests' thresholds, far pixels are at 1000
 
   // READY MODES
   localparam int READY_ALWAYS = 0;
@@ -195,6 +199,15 @@ module bkh_tb;
   int row_number [STRIPES][$];
   int row_sweep_cycles [STRIPES][$];
 
+  // Values that the specification gives for single pixels of the opaque tests, checked beside the model
+  typedef struct {
+    bit valid;
+    int tolerance;
+    logic [29:0] color;
+  } exact_t;
+  exact_t expect_exact [STRIPES][$];
+  int exact_checked = 0;
+
   task automatic finish_bench();
     finished = 1'b1;
     $display("%0d frames started, %0d pixels taken, words delivered %0d %0d %0d %0d, %0d core cycles", frames_started,
@@ -288,6 +301,43 @@ module bkh_tb;
           PATTERN_EMPTY: begin
             matte = 0;
           end
+          PATTERN_BLACK_DOTS: begin
+            // black dots near, on a white wall far away
+            red = 1023;
+            green = 1023;
+            blue = 1023;
+            depth = 1000;
+            matte = 255;
+            if (black_dot(x, y, width, height)) begin
+              red = 0;
+              green = 0;
+              blue = 0;
+              depth = NEAR_DEPTH;
+            end
+          end
+          PATTERN_OPAQUE_EDGES: begin
+            // opaque near pixels on the frame's edges and both sides of each stripe boundary, over a bright wall
+            bit border;
+            border = x == 0 || y == 0 || x == width - 1 || y == height - 1;
+            border = border || x % (width / STRIPES) == 0 || x % (width / STRIPES) == width / STRIPES - 1;
+            matte = 255;
+            depth = (border || random_below(20) == 0) ? NEAR_DEPTH : 1000;
+            if (depth != NEAR_DEPTH) begin
+              red = 1000 + random_below(24);
+              green = 1000 + random_below(24);
+              blue = 1000 + random_below(24);
+            end
+          end
+          PATTERN_PARTIAL: begin
+            // a block of mostly full mattes in the middle bin, partial mattes around it
+            if (x >= width / 5 && x < 4 * width / 5 && y >= 1 && y < height - 1) begin
+              depth = 400;
+              matte = random_below(100) < 85 ? 255 : 150 + random_below(105);
+            end else begin
+              depth = random_below(2) == 0 ? NEAR_DEPTH : 900;
+              matte = random_below(2) == 0 ? 255 : 1 + random_below(255);
+            end
+          end
           PATTERN_BIN_PER_ROW: begin
             // one bin in each row, a different one in each of 16 rows
             depth = 64 * (y % 16) + random_below(64);
@@ -299,6 +349,54 @@ module bkh_tb;
         frame_pixel[y * width + x] = make_pixel(red, green, blue, depth, matte);
       end
     end
+  endfunction
+
+  // Dots stand alone on rows 1, 5, 9 and so on, in pairs across each stripe boundary on rows 3, 7 and so on, and in two
+  // corners.
+  function automatic bit black_dot(int x, int y, int width, int height);
+    int stripe_width;
+    stripe_width = width / STRIPES;
+    if ((x == 0 && y == 0) || (x == width - 1 && y == height - 1)) begin
+      return 1'b1;
+    end
+    if (y % 4 == 1) begin
+      return x % 6 == (y / 4) % 6;
+    end
+    return y % 4 == 3 && (x % stripe_width == 0 || x % stripe_width == stripe_width - 1);
+  endfunction
+
+  // In B1 an opaque near pixel of radius 0 shows its own color whatever lies behind. In A0 the kept share of 4 lets
+  // the wall through: a black dot alone in a white disc of radius 7 (36 of 37 pixels white) gives the
+  // specification's 1, and an opaque pixel over the bright wall is within 1 of its color.
+  function automatic exact_t exact_expectation(int pattern, int x, int y);
+    exact_t expectation;
+    logic [47:0] pixel;
+    bit alone;
+    expectation.valid = 1'b0;
+    expectation.tolerance = 0;
+    expectation.color = '0;
+    pixel = frame_pixel[y * frame_width + x];
+    if (int'(pixel[39:30]) != NEAR_DEPTH || (pattern != PATTERN_BLACK_DOTS && pattern != PATTERN_OPAQUE_EDGES)) begin
+      return expectation;
+    end
+    if (pattern == PATTERN_OPAQUE_EDGES) begin
+      expectation.valid = 1'b1;
+      expectation.tolerance = opaque_exact ? 0 : 1;
+      expectation.color = pixel[29:0];
+      return expectation;
+    end
+    alone = x >= OVERLAP && y >= OVERLAP && x < frame_width - OVERLAP && y < frame_height - OVERLAP;
+    for (int dy = -OVERLAP; dy <= OVERLAP; dy++) begin
+      for (int dx = -OVERLAP; dx <= OVERLAP; dx++) begin
+        if ((dx != 0 || dy != 0) && y + dy >= 0 && y + dy < frame_height && x + dx >= 0 && x + dx < frame_width
+            && int'(frame_pixel[(y + dy) * frame_width + x + dx][39:30]) == NEAR_DEPTH) begin
+          alone = 1'b0;
+        end
+      end
+    end
+    expectation.valid = opaque_exact || alone;
+    expectation.color = opaque_exact ? 30'd0 : {3{10'd1}};
+    return expectation;
   endfunction
 
   // A frame takes the pending set when its first pixel is offered, after any commit has completed.
@@ -339,6 +437,11 @@ module bkh_tb;
             fail($sformatf("case file stream %0d word %0d is %h, the bench computes %h", s, index, from_file, main.word[s][index]));
           end
         end
+      end
+    end
+    for (int y = 0; y < frame_height; y++) begin
+      for (int x = 0; x < frame_width; x++) begin
+        expect_exact[x / (frame_width / STRIPES)].push_back(exact_expectation(request.pattern, x, y));
       end
     end
     count_sweeps();
@@ -418,6 +521,7 @@ module bkh_tb;
       expect_other[s].delete();
       expect_choice[s].delete();
       expect_frame[s].delete();
+      expect_exact[s].delete();
       row_sweeps[s].delete();
       row_number[s].delete();
       row_sweep_cycles[s].delete();
@@ -476,6 +580,7 @@ module bkh_tb;
     logic [40:0] other;
     int choice;
     int frame;
+    exact_t exact;
     words_seen[s]++;
     if (seen[40] === 1'b1) begin
       row_end_cycle[s].push_back(core_cycle);
@@ -488,6 +593,20 @@ module bkh_tb;
     other = expect_other[s].pop_front();
     choice = expect_choice[s].pop_front();
     frame = expect_frame[s].pop_front();
+    exact = expect_exact[s].pop_front();
+    if (exact.valid) begin
+      exact_checked++;
+      for (int c = 0; c < 3; c++) begin
+        int got;
+        int wanted;
+        got = int'(seen[10 * c +: 10]);
+        wanted = int'(exact.color[10 * c +: 10]);
+        if (got > wanted + exact.tolerance || got < wanted - exact.tolerance) begin
+          fail($sformatf("stream %0d frame %0d word %0d: channel %0d of an opaque pixel is %0d, the specification gives %0d (within %0d)",
+            s, frame, words_seen[s] - 1, c, got, wanted, exact.tolerance));
+        end
+      end
+    end
     if (choice == 0) begin
       if (seen !== main) begin
         fail($sformatf("stream %0d frame %0d word %0d: expected %h (last %b row %0d R %0d G %0d B %0d), seen %h (last %b row %0d R %0d G %0d B %0d)",
@@ -995,7 +1114,7 @@ module bkh_tb;
       "stalls": watchdog_ns = 450000;
       "resets": watchdog_ns = 250000;
       "reset_min": watchdog_ns = 150000;
-      "commit", "edges", "narrow", "cases", "xcheck": watchdog_ns = 100000;
+      "commit", "edges", "narrow", "cases", "xcheck", "opaque": watchdog_ns = 100000;
       default: watchdog_ns = 2000000;
     endcase
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -1048,6 +1167,10 @@ module bkh_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     $display("test %s", test_name);
+    if (!read_stepping()) begin
+      fail($sformatf("unknown stepping %s", stepping));
+    end
+    $display("stepping %s", stepping);
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -1059,6 +1182,7 @@ module bkh_tb;
       "narrow": test_narrow();
       "cases": test_cases();
       "xcheck": test_xcheck();
+      "opaque": test_opaque();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

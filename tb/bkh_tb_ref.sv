@@ -12,6 +12,23 @@ package bkh_tb_ref;
     return (32768 + disc_pixels(radius) / 2) / disc_pixels(radius);
   endfunction
 
+  // STEPPING
+  // A0 and B0 share one arithmetic. B1 keeps none of the stored word under a result of coverage 4,091 or more.
+  localparam int OPAQUE_COVERAGE = 4091;
+  string stepping = "a0";
+  bit opaque_exact = 1'b0;
+
+  // Takes +stepping=a0, b0 or b1, and returns 0 for any other name.
+  function automatic bit read_stepping();
+    void'($value$plusargs("stepping=%s", stepping));
+    opaque_exact = stepping == "b1";
+    return stepping == "a0" || stepping == "b0" || stepping == "b1";
+  endfunction
+
+  function automatic longint kept_share(int coverage);
+    return (opaque_exact && coverage >= OPAQUE_COVERAGE) ? 0 : longint'(4096 - coverage);
+  endfunction
+
   // SETTINGS
   class bkh_settings;
     int width;
@@ -217,7 +234,7 @@ package bkh_tb_ref;
             end
             for (int c = 0; c < 4; c++) begin
               longint blended;
-              blended = result[c] + ((4096 - result[3]) * field[y * width + x][c] + 2048) / 4096;
+              blended = result[c] + (kept_share(result[3]) * field[y * width + x][c] + 2048) / 4096;
               field[y * width + x][c] = blended > 65535 ? 65535 : blended;
             end
           end

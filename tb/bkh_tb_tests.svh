@@ -631,7 +631,8 @@ endtask
 
 // CASES WRITTEN BY THE REFERENCE MODEL
 task automatic test_cases();
-  string names [6] = '{"narrow_8x1", "edges_16x8", "white_matte50", "opaque_over", "random_32x12", "all_bins_64x8"};
+  string names [9] = '{"narrow_8x1", "edges_16x8", "white_matte50", "opaque_over", "random_32x12", "all_bins_64x8",
+    "black_over_white", "opaque_edges", "partial_over"};
   power_up(10, 5);
   all_ready(READY_RANDOM);
   ready_percent = 85;
@@ -659,7 +660,7 @@ task automatic test_cases();
     end
     stripe_words = frames * settings.height * settings.width / STRIPES;
     for (int s = 0; s < STRIPES; s++) begin
-      $readmemh({"tests/cases/", names[index], "/out", $sformatf("%0d", s), ".hex"}, file_word_memory);
+      $readmemh({"tests/cases/", names[index], opaque_exact ? "/b1" : "", "/out", $sformatf("%0d", s), ".hex"}, file_word_memory);
       for (int i = 0; i < stripe_words; i++) begin
         file_word[s].push_back(file_word_memory[i]);
       end
@@ -669,5 +670,54 @@ task automatic test_cases();
       queue_frame(PATTERN_FILE);
     end
     drain(100000);
+  end
+endtask
+
+// OPAQUE LAYERS
+// The opaque near layers use radius 0, because a larger disc is clipped at the frame edges and its coverage there
+// stays below 4,091. Frames of 64, 44 (odd stripes) and 1,024 columns, then partly covered discs that a reciprocal
+// above the usual brings to 4,091 or more.
+task automatic test_opaque();
+  bkh_settings settings;
+  int widths [3] = '{64, 44, 1024};
+  int heights [3] = '{12, 9, 4};
+  int partial_radii [3] = '{2, 5, 7};
+  power_up(10, 5);
+  all_ready(READY_RANDOM);
+  ready_percent = 85;
+  source_gap_percent = 10;
+  for (int index = 0; index < 3; index++) begin
+    settings = usual_settings(widths[index], heights[index]);
+    for (int i = 0; i < THRESHOLDS; i++) begin
+      settings.threshold[i] = i == 0 ? 512 : 1023;
+    end
+    for (int b = 0; b < BINS; b++) begin
+      settings.radius[b] = b == 0 ? 0 : 7;
+      settings.reciprocal[b] = usual_reciprocal(settings.radius[b]);
+    end
+    apply(settings);
+    if (index < 2) begin
+      queue_frame(PATTERN_BLACK_DOTS);
+    end
+    queue_frame(PATTERN_OPAQUE_EDGES);
+    drain(100000);
+  end
+
+  settings = usual_settings(64, 8);
+  for (int i = 0; i < THRESHOLDS; i++) begin
+    settings.threshold[i] = i == 0 ? 300 : i == 1 ? 600 : 1023;
+  end
+  for (int b = 0; b < BINS; b++) begin
+    settings.radius[b] = b < 3 ? partial_radii[b] : 0;
+    settings.reciprocal[b] = usual_reciprocal(settings.radius[b]) + (b == 1 ? 120 : 0);
+  end
+  apply(settings);
+  queue_frame(PATTERN_PARTIAL);
+  queue_frame(PATTERN_PARTIAL);
+  drain(100000);
+
+  $display("%0d opaque pixels checked against the specification's values", exact_checked);
+  if (exact_checked == 0) begin
+    fail("no opaque pixel was checked");
   end
 endtask

@@ -111,6 +111,8 @@ module comp_unit_tb;
   int      waits [LANES] = '{default: 0};
   int      clamped = 0;
   int      clamp_shown = 0;
+  int      opaque_over_stored = 0;  // results of coverage 4,091 or more over a stored word that is not zero
+  int      black_rows = 0;
   longint  row_end_cycle [LANES][$];
   int      row_sweeps [LANES][$];
 
@@ -120,7 +122,7 @@ module comp_unit_tb;
 
   function automatic int over_field(int field, int channel, int coverage);
     longint sum;
-    sum = longint'(channel) + (longint'(4096 - coverage) * field + 2048) / 4096;
+    sum = longint'(channel) + (kept_share(coverage) * field + 2048) / 4096;
     if (sum > 65535) begin
       clamped++;
     end
@@ -139,7 +141,7 @@ module comp_unit_tb;
   function automatic logic [RESULT_BITS-1:0] draw_result(int kind);
     int coverage;
     int channel [3];
-    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : ((kind == 2) ? $urandom_range(0, 40) : ((kind == 3) ? $urandom_range(0, 8) : $urandom_range(1024, 3072))));
+    coverage = (kind == 0) ? $urandom_range(0, 4095) : ((kind == 1) ? 4095 : ((kind == 2) ? $urandom_range(0, 40) : ((kind == 3) ? $urandom_range(0, 8) : ((kind == 6) ? $urandom_range(4085, 4095) : $urandom_range(1024, 3072)))));
     for (int c = 0; c < 3; c++) begin
       // Bright color over almost no coverage drives the running fields into saturation
       if (kind == 3) begin
@@ -162,6 +164,10 @@ module comp_unit_tb;
     int pixel [3];
     int clamped_before;
     stimulus[lane].push_back(r);
+    if (!r.first && int'(r.data[36 +: 12]) >= OPAQUE_COVERAGE
+        && (model_field[lane][x][0] | model_field[lane][x][1] | model_field[lane][x][2] | model_field[lane][x][3]) != 0) begin
+      opaque_over_stored++;
+    end
     for (int i = 0; i < 4; i++) begin
       f = r.first ? 0 : model_field[lane][x][i];
       clamped_before = clamped;
@@ -207,6 +213,9 @@ module comp_unit_tb;
         for (int x = 0; x < width; x++) begin
           if (kind == 5) begin
             r.data = draw_result((s < saturating) ? 3 : 4);
+          end else if (kind == 6) begin
+            // bright layers of little coverage build up the stored word that an opaque result must clear
+            r.data = draw_result(($urandom_range(0, 2) == 0) ? 6 : ((s < sweeps - 1 && $urandom_range(0, 1) == 0) ? 3 : 0));
           end else begin
             r.data = draw_result((kind == 3) ? $urandom_range(0, 2) : ((kind == 4) ? 3 : 0));
           end
@@ -217,6 +226,43 @@ module comp_unit_tb;
           r.pause = '0;
           model_result(lane, x, y, r);
         end
+      end
+    end
+  endtask
+
+  // Black over white at the coverage of a fully covered disc of each radius, two sweeps a row. The model must give
+  // 0 in B1, and in A0 the 1 of the leaking kept share, or 0 where that share is 2 (radius 7).
+  task automatic build_black_over_white(int lane, int width);
+    int coverages [5] = '{4091, 4092, 4093, 4094, 4095};
+    int y;
+    result_t r;
+    y = 0;
+    foreach (coverages[white]) begin
+      foreach (coverages[black]) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int x = 0; x < width; x++) begin
+            r.data = (s == 0) ? {4{12'(coverages[white])}} : {12'(coverages[black]), 36'd0};
+            r.first = (s == 0);
+            r.last = (s == 1);
+            r.end_of_sweep = (x == width - 1);
+            r.frame = (y == 0) && (s == 0) && (x == 0);
+            r.pause = '0;
+            model_result(lane, x, y, r);
+            if (s == 1) begin
+              int leak;
+              pixel_t want;
+              leak = (!opaque_exact && 4096 - coverages[black] > 2) ? 1 : 0;
+              want = expected[lane][$];
+              if (want.data[29:0] !== {3{10'(leak)}}) begin
+                $display("lane %0d: black of coverage %0d over white of %0d gives %h, expected %0d in each channel",
+                  lane, coverages[black], coverages[white], want.data[29:0], leak);
+                failed = 1'b1;
+              end
+            end
+          end
+        end
+        black_rows++;
+        y++;
       end
     end
   endtask
@@ -351,6 +397,11 @@ module comp_unit_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    if (!read_stepping()) begin
+      $display("unknown stepping %s", stepping);
+      failed = 1'b1;
+    end
+    $display("stepping %s", stepping);
     if (!$value$plusargs("sweeps=%d", sweeps_limit)) begin
       sweeps_limit = 16;
     end
@@ -403,6 +454,18 @@ module comp_unit_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         build_frame(lane, widths[lane], $urandom_range(2, 3), 1);
         build_frame(lane, widths[3 - lane], $urandom_range(2, 3), 1);
+      end
+    end else if (test == "opaque") begin
+      // Opaque results over stored words, black over white, and coverages from 4,085 to 4,095
+      gap_percent = 15;
+      stall_percent = 25;
+      widths = '{3, 8, 33, 256};
+      for (int lane = 0; lane < LANES; lane++) begin
+        build_black_over_white(lane, widths[lane] < 8 ? widths[lane] : 4);
+        forced_kind = 6;
+        build_frame(lane, widths[lane], 6, 8);
+        forced_kind = 0;
+        build_frame(lane, widths[3 - lane], 2, 3);
       end
     end else if (test == "narrow") begin
       gap_percent = 20;
@@ -468,6 +531,13 @@ module comp_unit_tb;
     if (test == "saturate" && clamped == 0) begin
       $display("no running field reached the clamp");
       failed = 1'b1;
+    end
+    if (test == "opaque" && (opaque_over_stored == 0 || black_rows == 0)) begin
+      $display("no opaque result met a stored word");
+      failed = 1'b1;
+    end
+    if (test == "opaque") begin
+      $display("opaque results over stored words %0d, black over white rows %0d", opaque_over_stored, black_rows);
     end
     if (test == "decay" && clamp_shown == 0) begin
       $display("no clamped field reached a pixel below full scale");
