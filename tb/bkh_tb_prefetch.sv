@@ -34,7 +34,7 @@ module bkh_tb_prefetch_check
   assign needed = sweeping && (!start || chained);
   assign empty = part & ~ready;
 
-  a_prefetch_underrun: assert property (@(posedge clk) disable iff (!rst_n) !(needed && empty != '0))
+  a_prefetch_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(needed && empty != '0))
     else $error("prefetch underrun: the buffers of slots %b are empty while the window needs their heads in a sweep",
       empty);
 
