@@ -322,24 +322,53 @@ def reference_reciprocals(radii, window_rows=7):
 
 # KEPT SHARE AGAINST EXACT COMPOSITING
 
+def disc_sums(radius, window_rows=7):
+    """Every disc sum of the widened matte that a disc of this radius can hold, as a bit mask."""
+    widened = {widen_matte(matte) for matte in range(256)}
+    sums = 1
+    for _ in range(disc_count(radius, window_rows)):
+        sums = sum_masks(sums, widened)
+    return sums
+
+
+def sum_masks(sums, values):
+    result = 0
+    for value in values:
+        result |= sums << value
+    return result
+
+
 def kept_share_errors(window_rows=7):
-    """Worst |kept share - exact| in parts of 4,096 by coverage class, over every disc sum of every radius."""
+    """Worst |kept share - exact| in parts of 4,096 by coverage class, and the count of partly covered discs
+    that reach the opaque coverage, per radius."""
     worst = {stepping: {"below": Fraction(0), "partial": Fraction(0), "full": Fraction(0)}
              for stepping in ("a0", "b1")}
+    partial_opaque = {}
     for radius in range(8):
         pixels = disc_count(radius, window_rows)
         reciprocal = reference_reciprocals([radius], window_rows)[0]
         full_sum = PIXEL_MAX * pixels
+        sums = disc_sums(radius, window_rows)
+        partial_opaque[radius] = 0
         for disc_sum in range(full_sum + 1):
+            if not sums >> disc_sum & 1:
+                continue
             coverage = scale(disc_sum, reciprocal)
             exact = Fraction(4096 * (full_sum - disc_sum), full_sum)
             if disc_sum == full_sum:
                 group = "full"
             elif coverage >= OPAQUE_COVERAGE:
                 group = "partial"
+                partial_opaque[radius] += 1
             else:
                 group = "below"
             for stepping, table in worst.items():
                 error = abs(kept_share(coverage, stepping) - exact)
                 table[group] = max(table[group], error)
-    return worst
+    return worst, partial_opaque
+
+
+def least_opaque_reciprocal(radius, window_rows=7):
+    """Least reciprocal with which a fully covered disc reaches the opaque coverage."""
+    full_sum = PIXEL_MAX * disc_count(radius, window_rows)
+    return next(reciprocal for reciprocal in range(65536) if scale(full_sum, reciprocal) >= OPAQUE_COVERAGE)

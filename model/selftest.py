@@ -16,10 +16,13 @@ DISC_TABLE = {
     7: ([3, 3, 2, 1], 37),
 }
 
-# Coverage of a fully covered disc with the usual reciprocals, and the kept share's worst error against exact
-# compositing (A0, B1), typed in from the specification's tables
+# Coverage of a fully covered disc with the usual reciprocals, the least reciprocal that makes it opaque, the kept
+# share's worst error against exact compositing (A0, B1) and the partly covered discs that reach 4,091, typed in
+# from the specification
 FULL_COVERAGE = {0: 4092, 1: 4092, 2: 4092, 3: 4092, 4: 4093, 5: 4091, 6: 4092, 7: 4094}
-KEPT_SHARE_ERRORS = {"below": (5.5, 5.5), "partial": (4.8, 3.2), "full": (5, 0)}
+LEAST_OPAQUE_RECIPROCAL = {0: 32756, 1: 32756, 2: 6552, 3: 3640, 4: 2520, 5: 1560, 6: 1130, 7: 886}
+KEPT_SHARE_ERRORS = {"below": (5.5, 5.5), "partial": (3.9, 3.0), "full": (5, 0)}
+PARTIAL_OPAQUE_SUMS = {0: 0, 1: 0, 2: 0, 3: 0, 4: 1, 5: 0, 6: 3, 7: 7}
 
 failures = []
 
@@ -104,23 +107,29 @@ def test_full_coverage():
         check(bkh.kept_share(got, "a0") == 4096 - coverage, f"A0 kept share at radius {radius}")
         check(bkh.kept_share(got, "b0") == 4096 - coverage, f"B0 kept share at radius {radius}")
         check(bkh.kept_share(got, "b1") == 0, f"B1 kept share at radius {radius}")
+        least = bkh.least_opaque_reciprocal(radius)
+        check(least == LEAST_OPAQUE_RECIPROCAL[radius], f"least opaque reciprocal of radius {radius} is {least}")
     for coverage in range(4096):
         opaque = coverage >= bkh.OPAQUE_COVERAGE
         logic = coverage >> 3 == 0x1FF and bool(coverage >> 2 & 1 or coverage >> 1 & coverage & 1)
         check(opaque == logic, f"opaque compare at coverage {coverage}")
         expected = 0 if opaque else 4096 - coverage
         check(bkh.kept_share(coverage, "b1") == expected, f"B1 kept share at coverage {coverage}")
-    return "full coverage per radius, kept share and the opaque compare at every coverage"
+        check(bkh.kept_share(coverage, "b1") ^ bkh.kept_share(coverage, "a0") < 8,
+              f"B1 changes more than the kept share's three low bits at coverage {coverage}")
+    return "full coverage and least opaque reciprocal per radius, kept share and the opaque compare at every coverage"
 
 
 def test_kept_share_errors():
-    worst = bkh.kept_share_errors()
+    worst, partial_opaque = bkh.kept_share_errors()
+    check(partial_opaque == PARTIAL_OPAQUE_SUMS, f"partly covered discs at 4,091 or more per radius: {partial_opaque}")
     figures = []
     for group, (a0, b1) in KEPT_SHARE_ERRORS.items():
         got = (round(float(worst["a0"][group]), 1), round(float(worst["b1"][group]), 1))
         check(got == (a0, b1), f"kept share error {group}: A0 {got[0]}, B1 {got[1]}, specified {a0}, {b1}")
         figures.append(f"{group} {got[0]}/{got[1]}")
-    return "kept share against exact compositing, A0/B1: " + ", ".join(figures)
+    return (f"kept share against exact compositing, A0/B1: {', '.join(figures)}; "
+            f"{sum(partial_opaque.values())} partly covered discs at 4,091 or more")
 
 
 def test_black_over_white():
