@@ -8,7 +8,7 @@ RTL_DIR ?= rtl
 UNDERRUN_CYCLES ?= 40
 
 # B1 takes the patched lane that the ECO rules write to build/rtl_b1; A0 and B0 share the frozen RTL.
-B1_LANE := build/rtl_b1/bkh_comp_lane.sv
+B1_LANE ?= build/rtl_b1/bkh_comp_lane.sv
 BENCH_RTL := $(RTL_DIR)/common/bkh_pkg.sv $(filter-out $(RTL_DIR)/common/bkh_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*/*.sv)))
 ifeq ($(STEPPING),b1)
 BENCH_RTL := $(patsubst $(RTL_DIR)/comp/bkh_comp_lane.sv,$(B1_LANE),$(BENCH_RTL))
