@@ -158,7 +158,7 @@ OWN_CHECKS := scan-shift flat-timing check-targets route-overflow $(if $(filter 
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(if $(filter b1,$(CHECKS_STEPPING)),STEPPING=b1) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
