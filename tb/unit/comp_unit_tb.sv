@@ -164,10 +164,6 @@ module comp_unit_tb;
     int pixel [3];
     int clamped_before;
     stimulus[lane].push_back(r);
-    if (!r.first && int'(r.data[36 +: 12]) >= OPAQUE_COVERAGE
-        && (model_field[lane][x][0] | model_field[lane][x][1] | model_field[lane][x][2] | model_field[lane][x][3]) != 0) begin
-      opaque_over_stored++;
-    end
     for (int i = 0; i < 4; i++) begin
       f = r.first ? 0 : model_field[lane][x][i];
       clamped_before = clamped;
@@ -213,9 +209,6 @@ module comp_unit_tb;
         for (int x = 0; x < width; x++) begin
           if (kind == 5) begin
             r.data = draw_result((s < saturating) ? 3 : 4);
-          end else if (kind == 6) begin
-            // bright layers of little coverage build up the stored word that an opaque result must clear
-            r.data = draw_result(($urandom_range(0, 2) == 0) ? 6 : ((s < sweeps - 1 && $urandom_range(0, 1) == 0) ? 3 : 0));
           end else begin
             r.data = draw_result((kind == 3) ? $urandom_range(0, 2) : ((kind == 4) ? 3 : 0));
           end
@@ -230,10 +223,35 @@ module comp_unit_tb;
     end
   endtask
 
+  // Rows of opaque results among random ones, where bright layers of little coverage build up the stored word that
+  // an opaque result must clear
+  task automatic build_opaque_frame(int lane, int width, int rows, int max_sweeps);
+    int sweeps;
+    result_t r;
+    for (int y = 0; y < rows; y++) begin
+      sweeps = $urandom_range(1, max_sweeps);
+      for (int s = 0; s < sweeps; s++) begin
+        for (int x = 0; x < width; x++) begin
+          r.data = draw_result(($urandom_range(0, 2) == 0) ? 6 : ((s < sweeps - 1 && $urandom_range(0, 1) == 0) ? 3 : 0));
+          r.first = (s == 0);
+          r.last = (s == sweeps - 1);
+          r.end_of_sweep = (x == width - 1);
+          r.frame = (y == 0) && (s == 0) && (x == 0);
+          r.pause = '0;
+          if (!r.first && int'(r.data[36 +: 12]) >= OPAQUE_COVERAGE
+              && (model_field[lane][x][0] | model_field[lane][x][1] | model_field[lane][x][2] | model_field[lane][x][3]) != 0) begin
+            opaque_over_stored++;
+          end
+          model_result(lane, x, y, r);
+        end
+      end
+    end
+  endtask
+
   // Black over white at the coverage of a fully covered disc of each radius, two sweeps a row. The model must give
   // 0 in B1, and in A0 the 1 of the leaking kept share, or 0 where that share is 2 (radius 7).
   task automatic build_black_over_white(int lane, int width);
-    int coverages [5] = '{4091, 4092, 4093, 4094, 4095};
+    int coverages [$] = {4091, 4092, 4093, 4094, 4095};
     int y;
     result_t r;
     y = 0;
@@ -460,12 +478,10 @@ module comp_unit_tb;
       gap_percent = 15;
       stall_percent = 25;
       widths = '{3, 8, 33, 256};
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < widths.size(); lane++) begin
         build_black_over_white(lane, widths[lane] < 8 ? widths[lane] : 4);
-        forced_kind = 6;
-        build_frame(lane, widths[lane], 6, 8);
-        forced_kind = 0;
-        build_frame(lane, widths[3 - lane], 2, 3);
+        build_opaque_frame(lane, widths[lane], 6, 8);
+        build_opaque_frame(lane, widths[3 - lane], 2, 3);
       end
     end else if (test == "narrow") begin
       gap_percent = 20;
