@@ -89,6 +89,16 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_t
 # TAPS, GRID AND SCAN
 insert_taps $partition_halo
 macro_keepouts $partition_halo
+
+# WIRING ROWS UNDER SLICE 0
+# The upper 2.2 um of the south channel from x = 40 to 135 um, under slice 0
+# and the gap to slice 1, is left to wires. Every gcell edge that global
+# routing left over capacity in the top's last releases lay there, where the
+# stripe, scan and clock wires climb to slice 0's pins and the channel's long
+# east-west wires pass, and placement had filled the rows to 47% with the APB
+# register file, its read multiplexers and the commit registers. The blockage
+# is soft, so that repair and legalization may still use the rows.
+create_blockage -region {40.0 9.7 135.0 11.9} -soft
 source $flow_dir/grid_top.tcl
 swap_scan_flops
 
