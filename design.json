@@ -53,7 +53,8 @@
       "+test=reset_min +seed=5",
       "+test=edges +seed=6",
       "+test=narrow +seed=7",
-      "+test=cases +seed=8"
+      "+test=cases +seed=8",
+      "+test=opaque +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,7 +36,8 @@
       "+test=throughput +seed=4",
       "+test=reset +seed=5",
       "+test=saturate +seed=6",
-      "+test=decay +seed=7"
+      "+test=decay +seed=7",
+      "+test=opaque +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,7 +38,8 @@
       "+test=throughput +seed=4 +stepping=b1",
       "+test=reset +seed=5 +stepping=b1",
       "+test=saturate +seed=6 +stepping=b1",
-      "+test=decay +seed=7 +stepping=b1"
+      "+test=decay +seed=7 +stepping=b1",
+      "+test=opaque +seed=9 +stepping=b1"
     ]
   },
   "spec": "doc/spec.rst",

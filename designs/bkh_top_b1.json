@@ -55,7 +55,8 @@
       "+test=reset_min +seed=5 +stepping=b1",
       "+test=edges +seed=6 +stepping=b1",
       "+test=narrow +seed=7 +stepping=b1",
-      "+test=cases +seed=8 +stepping=b1"
+      "+test=cases +seed=8 +stepping=b1",
+      "+test=opaque +seed=10 +stepping=b1"
     ]
   },
   "spec": "doc/spec.rst",

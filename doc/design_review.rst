@@ -49,9 +49,17 @@ not run.
      - test=workload prints ``row_cycles`` 4,192.0 for 1,024 columns and 16
        bins, and the slice's unit bench sees 176 sweeps of exactly 262 cycles.
        The workload run fails above 4,192 and checks every steady row
-       against the sweeps its window needs. The assertion that no prefetch
-       buffer runs empty during a sweep is not written.
-     - figure met and checked at ``ba4bc1e``, assertion planned
+       against the sweeps its window needs. An assertion bound into each
+       slice's sequencer fails when a buffer of the current sweep is empty
+       while the window needs its head, at every position after a sweep's
+       first, and at the first position of a sweep that waited two cycles or
+       more in the queue (a request, a grant and the word two cycles later).
+       It is active in every run of the top bench and its four-state runs,
+       in A0 and B1. ``make prefetch-underrun-bad`` holds slice 0's grants
+       low for 40 cycles in mid-sweep and passes only when the assertion
+       stops the run.
+     - figure met and checked at ``ba4bc1e``; the assertion passes in every
+       run and fires on the forced underrun at ``90c7bad``
    * - 3
      - Reading one bank while writing the other holds only for an unbroken
        stream. A gap after back-pressure, an odd stripe (``WIDTH`` 1,020 gives
@@ -282,9 +290,10 @@ not run.
      - The specification says so, and that a sharp subject (radius 0 or 1)
        is opaque up to the edge. Renormalizing a clipped disc in the slice
        would change every blurred output near the edge, so it is not done.
-     - B1 directed run with a radius-0 opaque layer over a blurred one, every
-       column, stripe overlaps and frame edges
-     - planned
+     - test=opaque (radius-0 opaque pixels on the frame's first and last
+       rows and columns and on both sides of every stripe boundary) and the
+       case ``opaque_edges``
+     - passes in A0 and B1 at ``90c7bad``
    * - 22
      - The error table counted every integer disc sum. Widened mattes step by
        4 near full scale, so only radii 4, 6 and 7 have partly covered discs
@@ -293,7 +302,7 @@ not run.
      - minor
      - The table gives the sums that widened mattes can make.
      - the model's self-test recomputes the table
-     - planned
+     - passes at ``90c7bad``
    * - 23
      - A fully covered disc reaches 4,091 only with a reciprocal of at least
        the usual one at radii 5 to 7. A truncated reciprocal (885 at radius
@@ -301,7 +310,7 @@ not run.
      - minor
      - The specification gives the least reciprocal for each radius.
      - the model's self-test over radius and reciprocal
-     - planned
+     - passes at ``90c7bad``
    * - 24
      - A reciprocal above the usual one saturates a partly covered disc to
        4,095, which B1 takes as opaque. In ``random_32x12`` (radius 5,
@@ -311,8 +320,9 @@ not run.
      - Accepted and stated in the specification. The compositor cannot tell
        a saturated partial disc from a full one without a flag on its
        ports.
-     - the B1 expected outputs of ``random_32x12``, written by the model
-     - planned
+     - the B1 outputs of ``random_32x12`` in test=cases, and the partly
+       covered discs of test=opaque
+     - passes in B1 at ``90c7bad``
    * - 25
      - The B1 RTL failed 12 of 16 runs of the compositor's bench against its
        A0 reference, and the committed cases hold A0's outputs. Four mutants
@@ -323,8 +333,10 @@ not run.
      - The model, the top bench's reference and the compositor bench's
        reference take the stepping, the cases gain B1 outputs, and random
        coverages are also drawn from 4,085 to 4,095.
-     - every bench run in B1, and the mutants of the B1 compositor
-     - planned
+     - every bench run in B1, and the mutants of the B1 compositor (26 of 30
+       and 19 of 20 on the design bench); test=opaque of the compositor's
+       bench catches each of eight compare mutants made by hand
+     - passes at ``90c7bad``
    * - 26
      - Only the kept share's three low bits change, since it is below 8 at
        any coverage of 4,089 or more, and the compositor's worst B0 path
@@ -333,5 +345,5 @@ not run.
      - The ECO patches the cones of bits 0 to 2 alone and leaves the other
        flops, their sizes and places as in B0.
      - equivalence of the B1 netlists with the B1 RTL, sign-off timing of
-       ``bkh_comp_b1``
-     - planned
+       ``bkh_comp_b1`` (B1 ECO 1)
+     - passes

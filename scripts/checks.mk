@@ -148,7 +148,7 @@ check-targets-bad:
 	set -o pipefail; ! python3 scripts/check_targets.py --def bkh_slice=$(BAD_DIR)/bkh_slice_slvt.def --stage bad | tee $(BAD_DIR)/targets.txt
 	grep -E 'slvt_cells' $(BAD_DIR)/targets.txt
 
-checks-bad: scan-shift-bad flat-timing-bad check-targets-bad route-overflow-bad
+checks-bad: scan-shift-bad flat-timing-bad check-targets-bad route-overflow-bad prefetch-underrun-bad
 
 # ALL OWN CHECKS
 # The four-state run after reset is the bench's xcheck, from tools/sim.mk. It
