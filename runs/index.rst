@@ -91,6 +91,10 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``release_1_2`` B0         top        d33080a    sign-off, PASS   +35.0      0           +9.8    0         0      1.7% changed
 ``release_1_2`` flat A0    flat       d33080a    flat timing      +25.4      0           +8.8    n/r       n/r    all levels
 ``release_1_2`` flat B0    flat       d33080a    flat timing      +21.2      0           +8.9    n/r       n/r    all levels
+``overflow_top_2``         top        33b617e    sign-off, rec.   +62.7      0           +10.0   0         0      hold cells 2.1%
+``overflow_top_2`` B0      top        33b617e    sign-off, n/f    +33.2      0           +12.7   0         n/f    1.8% changed
+``overflow_top_2`` flat    flat       33b617e    flat timing      +25.4      0           +8.8    n/r       n/r    A0, all levels
+``overflow_top_2`` flat    flat       33b617e    flat timing      +11.3      0           +8.0    n/r       n/r    B0, all levels
 ``eco_b1_1``               comp       cf7ae9f    sign-off, bench  +20.8      0           +10.5   0         0      0.30% changed
 ``eco_b1_1``               top        cf7ae9f    timing only      +35.0      0           +9.8    n/r       n/r    B0 layout
 ``eco_b1_1`` flat          flat       cf7ae9f    flat timing      +13.1      0           +9.7    n/r       n/r    routed levels
