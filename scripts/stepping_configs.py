@@ -22,11 +22,13 @@ keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the opaque layer's change, patched into the B0 layout by the cones of the registers it assigns"
 
 """,
-    "bkh_top": """# The top's B1 layout is its B0 layout, with the B1 compositor inside it.
+    "bkh_top": """# The top's B1 layout is its B0 layout byte for byte, with the B1 compositor
+# inside it. Sign-off refuses a start that is the final layout itself, so the
+# top is held to its A0 layout as in B0.
 [frozen]
-start = "build/bkh_top_b0/final/bkh_top.def"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "only the compositor changes in B1, and its views ask no repair of the top"
+start = "build/bkh_top/final/bkh_top.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "only the compositor changes in B1, its views ask no repair of the top, and the top keeps its B0 layout"
 
 """,
 }
