@@ -1082,6 +1082,10 @@ B1 ECO
     of the changed nets and fill then run as in B0, with B0's constraints
     and margins.
 
+  The patch is 52 cells, and the ECO adds 120 cells, resizes 13 and removes
+  10 in all, 0.30% of the compositor's cells against B0 and 3.41% against
+  A0 (record "B1 ECO 1", release 1.3).
+
 Estimates
   Areas and cell counts are exact for their netlists. Every timing figure
   of a path through a macro rests on the typical-only view of the line
