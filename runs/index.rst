@@ -95,6 +95,17 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``overflow_top_2`` B0      top        33b617e    sign-off, n/f    +33.2      0           +12.7   0         n/f    1.8% changed
 ``overflow_top_2`` flat    flat       33b617e    flat timing      +25.4      0           +8.8    n/r       n/r    A0, all levels
 ``overflow_top_2`` flat    flat       33b617e    flat timing      +11.3      0           +8.0    n/r       n/r    B0, all levels
+``release_1_3``            slice      80ce63c    sign-off, PASS   +47.6      0           +8.8    0         0      47.3% routed
+``release_1_3``            comp       80ce63c    sign-off, PASS   +30.5      0           +10.7   0         0      53.3% routed
+``release_1_3``            top        80ce63c    sign-off, PASS   +62.7      0           +10.0   0         0      529.6 x 264.8 um
+``release_1_3`` B0         slice      80ce63c    sign-off, PASS   +47.6      0           +9.2    0         0      3.1% changed
+``release_1_3`` B0         comp       80ce63c    sign-off, PASS   +20.4      0           +10.5   0         0      3.1% changed
+``release_1_3`` B0         top        80ce63c    sign-off, PASS   +33.2      0           +12.7   0         0      1.8% changed
+``release_1_3`` B1         comp       80ce63c    sign-off, PASS   +20.8      0           +10.5   0         0      3.4% changed
+``release_1_3`` B1         top        80ce63c    sign-off, PASS   +33.2      0           +12.7   0         0      B0 layout
+``release_1_3`` flat A0    flat       80ce63c    flat timing      +25.4      0           +8.8    n/r       n/r    all levels
+``release_1_3`` flat B0    flat       80ce63c    flat timing      +11.3      0           +8.0    n/r       n/r    all levels
+``release_1_3`` flat B1    flat       80ce63c    flat timing      +11.2      0           +5.9    n/r       n/r    all levels
 ``eco_b1_1``               comp       cf7ae9f    sign-off, bench  +20.8      0           +10.5   0         0      0.30% changed
 ``eco_b1_1``               top        cf7ae9f    timing only      +35.0      0           +9.8    n/r       n/r    B0 layout
 ``eco_b1_1`` flat          flat       cf7ae9f    flat timing      +13.1      0           +9.7    n/r       n/r    routed levels

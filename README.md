@@ -13,80 +13,77 @@ each) and the compositor `bkh_comp` (eight 128x64 accumulator macros).
 The routed block, 529.6 x 264.8 um, without its M8 and M9 power grid: four
 slices in a row with the compositor strip above them, the stripe buses and
 the `core_clk` trunk in the south channel, and the output buffers in the
-east channel. It is the layout of release 1.1 (commit `0de47a4`); release
-1.2 changes only the top's cells and wires inside the same floorplan.
+east channel. It is the layout of release 1.1 (commit `0de47a4`); releases
+1.2 and 1.3 change only the top's cells and wires inside the same
+floorplan.
 
 ## Status
 
-Release 1.2 is commit `d33080a`, and the design is **signed off in A0 and
-B0** by its release run (record `runs/release_1_2.rst`). Against release
-1.1 (`0de47a4`, `runs/release_1_1.rst`) it changes the top's repair and
-clock taps, which mends the hand-off arc and cuts the top's hold cells, and
-the partitions' views, which put the top's drop on the grid as built:
+Release 1.3 is commit `80ce63c` (record `runs/release_1_3.rst`). It adds
+the stepping **B1**, in which an opaque layer hides what lies behind it
+exactly (specification, Compositor, Opaque results (B1)), made as an ECO on
+the routed B0 compositor, and it clears the top's global-route overflow.
+A0 and B0 stay buildable from the same commit, on the frozen RTL.
 
-- `make signoff` from a clean checkout of `d33080a`, with nothing reused,
-  gave SIGNOFF PASS for `bkh_slice`, `bkh_comp`, `bkh_top`,
-  `bkh_slice_b0`, `bkh_comp_b0` and `bkh_top_b0`. The project's own
-  checks passed in both steppings except one: global routing of the top
-  ends **1 track over** the adjusted capacity on one gcell edge
-  (`route-overflow` fails in A0, see the open items).
-- `signoff run --release` on the same build gave SIGNOFF PASS on each of
-  the six configurations, with the release bars: the design benches alone
-  catch 96.7%, 86.7% and 93.3% of the drawn mutants.
-- `make handoff` built the hand-off views and `make check-handoff` passed
-  in A0 and B0. Every port arc of the top's views keeps at least 21.9 ps
-  against its budget (`m_out3_tready` setup at SS in B0).
+- `make signoff` from a clean checkout, with nothing reused, gave SIGNOFF
+  PASS for all eight configurations: `bkh_slice`, `bkh_comp`, `bkh_top`,
+  their B0 configurations, `bkh_comp_b1` and `bkh_top_b1`. Two top runs
+  were started again by hand with the same command, one killed for memory
+  and one whose B1 configuration was mended during the run (the record
+  says how). The project's own checks passed in A0, B0 and B1 (scan shift, flat timing, targets 47/47, 50/50 and 50/50, route overflow, four-state run).
+- `signoff run --release` passed on `bkh_comp_b1`, `bkh_top_b1`,
+  `bkh_slice_b0` and `bkh_comp_b0`. It did not run to its end on
+  `bkh_slice`, `bkh_comp` and `bkh_top_b0` (stopped or killed for memory),
+  and `bkh_top`'s was still running when the record was written, so the
+  release has **no tag**.
+- `make handoff check-handoff`: passed in A0, B0 and B1. Every port arc keeps at least 32.5 ps against its budget (35.0 ps in A0).
 - `signoff/pending` is empty.
 
 Behind the release:
 
-- The top's repair reads its port budgets again once each stage's
-  parasitics are set, and sees its data inputs without the constraints'
-  driving cell and with the slew limit as their late edge, as the hand-off
-  views are judged (specification, Budgets in the layout repair; record
-  `runs/ports_top_1.rst`). The tready inputs' setup at SS in the top's view
-  went from 0.1 ps short of its budget to 52.9 ps in hand (21.9 ps in B0).
-- The top's scan chains take one clock group after another within their
-  band, and the active commit set's clock tap is balanced one delay cell
-  ahead of the pending set. The top's hold cells fell from 7.3% to 2.1% of
-  its cell area (7.8% to 2.2% in B0), its cell area from 2,617 to 2,481 um2,
-  and its own power in the workload from 5.53 to 5.57 mW.
-- Each partition's routed view gives its supply pins as the pieces on which
-  the top's V6 land, so the IR check feeds the partitions where the top's
-  grid reaches them. The top's drop is 0.87% on VSS and 0.63% on VDD, and
-  our own solve of the same network (`make ir-solve`) agrees with the check
-  to 0.001 points at 3 um and 3.9 um M9 straps (`runs/ir_top_2.rst`).
-- The top's `core_clk` has a trunk and taps of its own, balanced to the
-  partitions' insertion delay (specification, Top clock structure; record
-  `runs/clock_top_1.rst`). Flat timing reads no clock pin over 60 ps.
-- The B0 ECO changes 3.1% of the slice's cells, 3.1% of the compositor's
-  and 1.7% of the top's (at most 5%).
-- Every layout stage, view, ECO and check reruns only when the content of
-  its inputs changes (`runs/builds_content_1.rst`).
-- `make handoff` builds the hand-off views for A0 and B0 and
-  `make check-handoff` checks them (`runs/handoff_1.rst`).
-- The RTL is frozen at commit `a8d4d86` (`runs/rtl_freeze.rst`).
+- B1 clears the over operation's kept share when a result's coverage is
+  4,091 or more, the least coverage of a fully covered disc with the usual
+  reciprocals. Its RTL is the frozen RTL with one patch to the compositor
+  lane (`rtl/b1/`), and `make check-rtl-freeze` shows the frozen files as
+  at the freeze (`runs/rtl_freeze.rst`). A reviewer's six findings are
+  rows 21 to 26 of the design review.
+- The B1 ECO copies the cones of the 12 registers that B1 changes from a
+  synthesis of the B1 RTL into the routed B0 compositor, then repairs as B0
+  did: 0.30% of the compositor's cells against B0, 3.41% against A0. The
+  B1 netlists are proved equal to the B1 RTL, and the same check against
+  the frozen RTL fails with a counterexample (`runs/eco_b1_1.rst`). The
+  top keeps its B0 layout, since the B1 views leave its timing as it was.
+- The testbench runs every run in B1 against the B1 model, with new runs of
+  black over white, opaque layers at the frame edges and stripe overlaps,
+  and partial coverage; an assertion stops a run when a prefetch buffer
+  runs empty during a sweep, and `make prefetch-underrun-bad` shows it
+  firing.
+- A soft placement blockage keeps the upper rows of the south channel
+  under slice 0 for wires, and every global route of the top now ends with
+  no gcell edge over capacity (`runs/overflow_top_2.rst`).
+- Hold cell lists are named by their stage, so a stage that runs again no
+  longer loses the lists of the stages after it.
 
 Open items and known weaknesses, each with its cause in the record named:
 
-- Global routing of the top ends 1 track over the adjusted capacity on one
-  gcell edge at the south channel's west end (x = 65.6 um, y = 8.6 um, 23
-  wires against 22), the edge that record `runs/overflow_top_1.rst` traced
-  to the APB register file and the commit sets packed there. Release 1.1
-  ended with none. Detailed routing leaves no violation and DRC is clean,
-  but the own check fails. Not mended. It is a check of the project's own,
-  outside sign-off, so it is listed here and in the release record rather
-  than in `signoff/pending`.
+- The blockage gives the router a better chance, not a margin: 42 gcell
+  edges at the west end have no free track, and one of four perturbed
+  placements still ended 1 track over (`runs/overflow_top_2.rst`).
+- The top lost margin on the tready inputs with the new placement: A0 hold
+  at sign-off +10.0 ps (was +15.7), and flat timing in B0 setup +11.3 ps (was +21.2), on `m_out0_tready`. The budgets' reference
+  register moved with the placement; the path was not traced further.
+- The top's B1 configuration is frozen against the A0 layout, as B0's is,
+  since sign-off refuses a start that is the final layout itself; that the
+  top's B1 layout is its B0 layout rests on the copy stage.
+- The prefetch assertion runs in the project's own bench runs, not in
+  sign-off's, whose benches do not reach inside the design.
 - The compositor's bench reaches 26 of 30 of its drawn mutants with two
   tests that drive more sweeps per row than a slice sends, which the
-  compositor's own specification allows. From the top they cannot be
-  reached, and the top's bench catches 24 of 30 of the compositor's draw
-  (`runs/mutants_release_1.rst`).
+  compositor's own specification allows (`runs/mutants_release_1.rst`).
 - The partitions still read their port budgets once, before the
   parasitics, since their signed-off layouts were kept.
 - The four slices share one view, so each slice's pin pieces are those of
-  all four copies. The check spreads a slice's current evenly over them,
-  including pieces on which no V6 of that copy lands (`runs/ir_top_2.rst`).
+  all four copies (`runs/ir_top_2.rst`).
 - The specification and integration notes still give some figures from
   release 1.0 (each says so): the clock arrivals by level, the cell counts,
   the partitions' outlines and the scan chain table.
@@ -95,63 +92,67 @@ Open items and known weaknesses, each with its cause in the record named:
 
     .ci/run          # installs what it uses, then runs: make ci
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on each level,
-the flow through global placement of `bkh_slice`, the equivalence check of
-that netlist against the RTL, `signoff run --early` on every level, the
-floorplan and scan check, and the overflow check on its bad logs. Other targets: `make bench` (all testbench runs),
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on each level
+and the benches of the B1 compositor and top, the flow through global
+placement of `bkh_slice`, the equivalence check of that netlist against the
+RTL, `signoff run --early` on every level, the floorplan and scan check, the
+overflow check on its bad logs, the check that the frozen RTL is as at the
+freeze and that the B1 patch applies to it exactly (and fails on a changed
+lane), and the forced prefetch underrun that the bench's assertion must
+stop. Other targets: `make bench` (all testbench runs),
 `make synth-slice|synth-comp|synth-top`, `make place-slice|place-comp|place-top`,
 `make equiv-slice|equiv-comp|equiv-top`, `make gds-slice|gds-comp|gds-top`,
-`make eco` (the B0 ECO on the routed A0 layouts), `make channel-report`
+`make eco` (the B0 ECO on the routed A0 layouts, then the B1 ECO of the
+compositor on its B0 layout), `make eqcheck-comp-b1 eqcheck-comp-b1-frozen
+eqcheck-comp-b1-final` (the B1 netlists against the B1 RTL and the frozen
+RTL), `make channel-report`
 (cells, scan steps and routed wires along the top's south channel) and
 `make congestion-map` (an estimate of the top's global-route congestion,
 drawn as a picture) and `make ir-solve IR_RUN=RUN` (our own solve of the
 top's grid on a sign-off run, for diagnosis). `make signoff` builds
-every level to GDS with the partition views, runs the B0 ECO, runs the whole
-sign-off on the A0 and B0 configurations side by side, and then the
-project's own checks for each (scan shift through every chain, flat timing,
+every level to GDS with the partition views, runs the B0 and B1 ECOs, runs
+the whole sign-off on the eight configurations, up to three side by side
+and each top after its partitions, and then the project's own checks for
+each stepping (scan shift through every chain, flat timing,
 the targets that sign-off does not measure, the overflow that each level's
 last global route ends with, the four-state run). It runs
-outside CI and took 2 h 14 min from a clean checkout (release 1.2); the
-six `signoff run --release` runs, at most four sign-off runs at a time
-(six at once ran out of memory in release 1.0), ended 48 min after it. `make handoff` and
+outside CI and took 2 h 54 min from a clean checkout in release 1.3, with
+two top runs started again by hand. At most four sign-off runs can run at a
+time: five ran out of memory in release 1.3, and six in release 1.0. `make handoff` and
 `make check-handoff` then build and check the hand-off views in
-`build/handoff/a0` and `build/handoff/b0`; `doc/integration.rst` gives chip
+`build/handoff/a0`, `build/handoff/b0` and `build/handoff/b1`; `doc/integration.rst` gives chip
 integration what it needs.
 
 ## Targets against results
 
-A0 and B0 figures are from release 1.2 (`make signoff` on a clean
-checkout of `d33080a`: whole sign-off, and the project's own checks on
-sign-off's extraction) unless the row names another run.
+Figures are from release 1.3 (`make signoff` on a clean checkout, whole
+sign-off, and the project's own checks on sign-off's extraction) unless the
+row names another run. B1 changes only the compositor, so its slice and
+top figures are B0's layouts read with the B1 compositor.
 
-| target | required | A0 measured | B0 measured |
-|---|---|---|---|
-| row time, 1,024 columns, 16 bins | at most 4,192 cycles | 4,192 (testbench `test=workload`) | same RTL |
-| setup at SS, slice / compositor / top | 0 or better | +47.6 / +30.5 / +44.3 ps | +47.6 / +20.4 / +35.0 ps |
-| hold at SS and FF | met, 5 ps / 10 ps uncertainty | +8.8 / +10.7 / +15.7 ps | +9.2 / +10.5 / +9.8 ps |
-| flat timing across the hierarchy | met | setup +25.4 ps, hold +8.8 ps, no pin over its transition limit | setup +21.2 ps, hold +8.9 ps, no pin over its transition limit |
-| hand-off views against the port budgets | met | least margin 39.2 ps (`apb_prdata[23]`, FF) | least margin 21.9 ps (`m_out3_tready`, SS) |
-| data / clock transition | 150 / 60 ps (B0: 100 / 60 ps) | met at every level and in flat timing | met at every level and in flat timing |
-| clock skew, registers on port paths | 5% or 30 ps of the mean (ASAP7) | met at every level (`clocks`) | met at every level |
-| B0 changed cells | at most 5% of each level | n/a | 3.1% / 3.1% / 1.7% |
-| hold buffers | at most 10% of cell area | 1.7% / 1.7% / 2.1% (block 1.7%) | 3.0% / 2.2% / 2.2% (block 2.7%) |
-| SLVT cells | at most 32% | 0.8% / 1.2% / 0.1% (block 0.9%) | 0.8% / 1.2% / 0.1% (block 0.8%) |
-| utilization, slice / compositor | 48% / 54% | 47.3% / 53.3% | 47.6% / 53.8% |
-| outline, slice / compositor / top | goals 24,000 / 19,100 / 141,000 um2 | 23,833 / 18,897 / 140,255 um2 | same |
-| top outline ratio | 1.99 to 2.01 | 2.000 (529.6 x 264.8 um) | same |
-| top channels | at most 12 um | 6.05 to 11.90 um | same |
-| static IR drop, slice / compositor / top | 0.5% / 0.5% / 2.5% | 0.36% / 0.30% / 0.87% (VDD 0.63%) | 0.36% / 0.30% / 0.87% (VDD 0.63%) |
-| DRC, LVS | clean | clean at every level | clean at every level |
-| global-route overflow into detailed routing | none | **top 1 track** (slice and compositor 0, `route-overflow`) | 0 tracks in every level's ECO route |
-| mutants caught, design benches | at least 85% (control 70%) | 96.7% / 86.7% / 93.3% (control 95% / 95% / 85%) | same benches |
-| coverage, lines / branches | at least 90% | 99.5% / 99.4% slice, 100% / 100% compositor, 99.6% / 99.2% top | same RTL |
-| power in the workload, TT | reported | 42.75 / 60.52 / 237.09 mW (block) | 42.78 / 60.70 / 237.38 mW |
-| cells, slice / compositor / top | about 23,000 / 20,000 / 8,000 | 23,880 / 36,601 / 9,923 synthesized | same netlists |
-
-The compositor's hold share reads 1.7% and 2.2% here: release run 2 gave
-0.8% and 1.3%, because two of its hold rounds ended within one second and
-one round's list of cells overwrote the other's. Since commit `3a510f7`
-the flow numbers the lists in turn (`runs/eco_b0_2.rst`).
+| target | required | A0 measured | B0 measured | B1 measured |
+|---|---|---|---|---|
+| row time, 1,024 columns, 16 bins | at most 4,192 cycles | 4,192 (testbench `test=workload`) | same RTL | 4,192 |
+| opaque layer over a white one | 0 in B1 | 1 (specification, Compositor) | same RTL | 0 on every stream (`test=opaque`) |
+| setup at SS, slice / compositor / top | 0 or better | +47.6 / +30.5 / +62.7 ps | +47.6 / +20.4 / +33.2 ps | +47.6 / +20.8 / +33.2 ps |
+| hold at SS and FF | met, 5 ps / 10 ps uncertainty | +8.8 / +10.7 / +10.0 ps | +9.2 / +10.5 / +12.7 ps | +9.2 / +10.5 / +12.7 ps |
+| flat timing across the hierarchy | met | setup +25.4 ps, hold +8.8 ps, no pin over its transition limit | setup +11.3 ps, hold +8.0 ps, no pin over its transition limit | setup +11.2 ps, hold +5.9 ps, no pin over its transition limit |
+| hand-off views against the port budgets | met | least margin 35.0 ps (`m_out3_tready`, FF) | least margin 32.5 ps (`apb_prdata[27]`, FF) | least margin 32.5 ps (`apb_prdata[27]`, FF) |
+| data / clock transition | 150 / 60 ps (B0, B1: 100 / 60 ps) | met at every level and in flat timing | met | met |
+| ECO changed cells against A0 | at most 5% of each level | n/a | 3.1% / 3.1% / 1.8% | 3.1% / 3.4% / 1.8% |
+| hold buffers | at most 10% of cell area | 1.7% / 1.7% / 2.1% (block 1.7%) | 3.0% / 2.2% / 2.4% (block 2.8%) | 3.0% / 2.2% / 2.4% (block 2.8%) |
+| SLVT cells | at most 32% | 0.8% / 1.2% / 0.1% | 0.8% / 1.2% / 0.1% | 0.8% / 1.2% / 0.1% |
+| utilization, slice / compositor | 48% / 54% | 47.3% / 53.3% | 47.6% / 53.8% | 47.6% / 53.9% |
+| outline, slice / compositor / top | goals 24,000 / 19,100 / 141,000 um2 | 23,833 / 18,897 / 140,255 um2 | same | same |
+| top outline ratio | 1.99 to 2.01 | 2.000 (529.6 x 264.8 um) | same | same |
+| top channels | at most 12 um | 6.05 to 11.90 um | same | same |
+| static IR drop, slice / compositor / top | 0.5% / 0.5% / 2.5% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% |
+| DRC, LVS | clean | clean at every level | clean at every level | clean at every level |
+| global-route overflow into detailed routing | none | 0 tracks at every level | 0 in every ECO route | 0 in every ECO route |
+| mutants caught, design benches | at least 85% (control 70%) | 96.7% / 86.7% / 93.3% (control 95% / 95% / 85%) | same benches | same shares on the B1 RTL |
+| coverage, lines / branches | at least 90% | 99.5% / 99.4% slice, 100% / 100% compositor, 99.6% / 99.2% top | same RTL | 100% / 100% compositor, 99.6% / 99.2% top |
+| power in the workload, TT | reported | 42.75 / 60.52 / 236.92 mW (block) | 42.78 / 60.70 / 237.22 mW | 42.78 / 60.72 / 237.24 mW |
+| cells, slice / compositor / top | about 23,000 / 20,000 / 8,000 | 23,880 / 36,601 / 9,923 synthesized | same netlists | 37,188 compositor cells synthesized from the B1 RTL |
 
 The figures come from the runs named, each recorded under `runs/` with the
 commit of its netlist and scripts (table in `runs/index.rst`, sign-off
@@ -165,14 +166,14 @@ of its sign-off configuration.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL: `common/` (package, clock gate, synchronizers, SRAM wrappers), `slice/`, `comp/`, `top/` |
+| `rtl/` | SystemVerilog RTL: `common/` (package, clock gate, synchronizers, SRAM wrappers), `slice/`, `comp/`, `top/`, frozen since `a8d4d86` with their hashes in `frozen.sha256`; `b1/`, the B1 patch to the compositor lane |
 | `tb/` | top-level testbench, macro and clock gate models for the project's own simulations, unit benches |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, taps, scan, placement, clock tree, routing and view scripts, and the flow's make include |
-| `eco/` | the B0 ECO stage, its settings, targets and make include |
+| `eco/` | the ECO stage of B0 and B1, the B1 patch step, settings, targets and make include |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration per level for A0 and B0, locked limits, open items |
+| `signoff/` | sign-off configuration per level for A0 and B0, and for the B1 compositor and top, locked limits, open items |
 | `doc/` | specification, interface notes, integration notes, design review |
 | `runs/` | run table and run records, layout pictures |
 | `tools/` | everything that names a particular tool: make include, synthesis script, versions |
