@@ -50,7 +50,7 @@ ci:
 	$(MAKE) route-overflow-bad
 	$(MAKE) check-rtl-freeze
 	$(MAKE) check-rtl-freeze-bad
-	$(MAKE) -f tools/sim.mk prefetch-underrun-bad
+	$(MAKE) prefetch-underrun-bad
 
 # SIGN-OFF OF EVERY LEVEL
 # Partitions first, since the top's run needs their passing runs and routed

@@ -374,8 +374,9 @@ compositor changes, by an ECO on its routed B0 layout. For integration:
 - The top's own layout is its B0 layout. The block's B1 GDS, timing models,
   netlists and parasitics replace B0's, and ``make handoff`` writes them to
   ``build/handoff/b1``.
-- Output pixels differ from B0's only where a result of coverage 4,091 or
-  more lies over a farther layer in the same column. Software that wants an
+- With the usual reciprocals, output pixels differ from B0's only where a
+  result of coverage 4,091 or more lies over a farther layer in the same
+  column. Software that wants an
   opaque subject to hide the background must program at least the usual
   reciprocal for its radius (the specification gives the least value per
   radius). A sharp subject (radius 0 or 1) is opaque up to the frame's
