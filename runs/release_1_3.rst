@@ -76,6 +76,20 @@ Mutants are the design benches' share and the control's; the top's power
 is the block's. ``--record`` wrote ``runs/signoff.csv``
 with rows for the two B1 configurations.
 
+Lines of the tops' and the B1 compositor's runs::
+
+    bkh_top      SIGNOFF PASS bkh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+                 setup/func/SS 0.062673 ns, u_pixel_skid.out_data[42] to u_front.u_record.u_red.biased[17]
+                 hold/func/FF 0.010001 ns, m_out3_tready to g_output[3].u_skid.out_data[21]
+    bkh_top_b0   SIGNOFF PASS bkh_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+                 setup/func/SS 0.033169 ns, m_out0_tready to g_output[0].u_skid.out_data[39]
+                 hold/func/FF 0.012739 ns, u_front.u_record.pixel_delay[1] to u_front.u_sequencer.column[9]
+    bkh_comp_b1  SIGNOFF PASS bkh_comp_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+                 setup/func/SS 0.020795 ns, out3_ready to u_lane3.u_output.row_tag[4]
+                 hold/func/FF 0.010546 ns, u_lane3.capture_keep[2] to u_lane3.capture_keep[1] (SI)
+    bkh_top_b1   SIGNOFF PASS bkh_top_b1: 30 passed; not applicable: antenna, rebuilt, faults, record
+                 setup and hold paths as bkh_top_b0's
+
 The top's drop is worst at the east channel for VSS (523.96, 179.82) and
 under slice 1's south edge for VDD (284.31, 6.21). The B1 top's frozen
 check against the A0 layout reads 0 changes of logic, clock tree, ports,
@@ -194,3 +208,6 @@ Not run
   Not mended.
 - No tag was made: not every configuration has a passing ``--release``
   run of this commit.
+- No layout picture of the B1 compositor was drawn: its 120 added cells
+  would not show at the picture's scale. The top's routed picture is
+  renewed from this run.
