@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Commit ``80ce63c``. Against release 1.2 (``d33080a``) it adds the stepping
+Commit ``80ce63c``, tag ``v1.3``. Against release 1.2 (``d33080a``) it adds the stepping
 B1, in which an opaque layer hides what lies behind it exactly (records
 ``eco_b1_1`` and ``rtl_freeze``), clears the top's global-route overflow
 with a soft placement blockage in the south channel under slice 0 (record
@@ -49,7 +49,10 @@ step                                               start (UTC)  end (UTC)  time 
 ``--release``, ``bkh_comp_b0``                     03:38:23     04:19:52   41 min      SIGNOFF PASS
 ``--release``, ``bkh_top_b0``                      03:59:17     04:16      17 min      killed for memory
 ``--release``, ``bkh_top_b1``                      04:05:37     05:02:42   57 min      SIGNOFF PASS
-``--release``, ``bkh_top``                         04:25:06     n/f                     still running
+``--release``, ``bkh_top``                         04:25:06     05:21:12   56 min      SIGNOFF PASS
+``--release``, ``bkh_slice``, again                05:29:40     05:58:57   29 min      SIGNOFF PASS
+``--release``, ``bkh_comp``, again                 05:29:45     05:59:08   29 min      SIGNOFF PASS
+``--release``, ``bkh_top_b0``, again               05:29:50     06:21:16   51 min      SIGNOFF PASS
 ``make handoff check-handoff``                     04:36:36     04:42:10   6 min       exit 0
 =================================================  ===========  =========  ==========  ====================
 
@@ -103,17 +106,17 @@ each stepping after its sign-off runs. A0's ran after the top's run had
 been started again and had ended, and B1's after the B1 top's. Every one
 passed:
 
-===========================  ===============  ===============  ===============
-check                        A0               B0               B1
-===========================  ===============  ===============  ===============
-scan shift, chains           20 / 16 / 106    20 / 16 / 106    20 / 16 / 106
-flat timing, 4 runs          pass             pass             pass
-flat setup SS                +25.4 ps         +11.3 ps         +11.2 ps
-flat hold SS / FF            +24.4 / +8.8 ps  +21.2 / +8.0 ps  +21.2 / +5.9 ps
-targets                      47 of 47         50 of 50         50 of 50
-route overflow, last route   0 at every level 0 at every level 0 at every level
-four-state run               pass             n/a (A0's RTL)   pass (B1 RTL)
-===========================  ===============  ===============  ===============
+===========================  ================  ================  ================
+check                        A0                B0                B1
+===========================  ================  ================  ================
+scan shift, chains           20 / 16 / 106     20 / 16 / 106     20 / 16 / 106
+flat timing, 4 runs          pass              pass              pass
+flat setup SS                +25.4 ps          +11.3 ps          +11.2 ps
+flat hold SS / FF            +24.4 / +8.8 ps   +21.2 / +8.0 ps   +21.2 / +5.9 ps
+targets                      47 of 47          50 of 50          50 of 50
+route overflow, last route   0 at every level  0 at every level  0 at every level
+four-state run               pass              n/a (A0's RTL)    pass (B1 RTL)
+===========================  ================  ================  ================
 
 The B1 targets include each level's changed cells against A0: slice
 3.14%, compositor 3.41%, top 1.78% (at most 5%). Hold cells are 1.74% of
@@ -184,16 +187,11 @@ hand-off least margin                       32.5 ps               32.5 ps
 Not run
 -------
 
-- ``signoff run --release`` did not run to its end on four
-  configurations. ``bkh_slice`` and ``bkh_comp`` were stopped by hand at
-  02:38 to free memory for the top's run again, and ``bkh_slice`` was
-  stopped again at 04:05, ten minutes in, with 7 GB of memory left beside
-  the own checks' flat timing; ``bkh_comp``'s second start was stopped at
-  once. ``bkh_top_b0``'s was killed by the kernel for memory at 04:16 after
-  its power check. Their partitions' layouts are byte for byte release
-  1.2's, whose ``--release`` runs passed, but that is not a release run of
-  this commit. ``bkh_top``'s release run was still running when this record was
-  written.
+- The first starts of ``--release`` on ``bkh_slice`` and ``bkh_comp``
+  were stopped by hand (02:38 and 04:05) to free memory, and
+  ``bkh_top_b0``'s first was killed by the kernel for memory at 04:16. All
+  three were run again from the start on the same build once the other runs
+  had ended, and passed (table above).
 - When the first top run was killed, five sign-off runs
   were up at once because the release queue counted only its own runs
   against make's three. The queue was stopped, and the later release runs
@@ -206,8 +204,9 @@ Not run
   (record ``overflow_top_2``), and the top's A0 sign-off hold and B0 flat
   setup are 5.7 ps and 10 ps below release 1.2's, on the tready inputs.
   Not mended.
-- No tag was made: not every configuration has a passing ``--release``
-  run of this commit.
+- Every configuration has a passing ``--release`` run of this commit, so
+  the release is tagged ``v1.3``. The top's margin losses above stay
+  listed as open.
 - No layout picture of the B1 compositor was drawn: its 120 added cells
   would not show at the picture's scale. The top's routed picture is
   renewed from this run.

@@ -19,7 +19,7 @@ floorplan.
 
 ## Status
 
-Release 1.3 is commit `80ce63c` (record `runs/release_1_3.rst`). It adds
+Release 1.3 is commit `80ce63c`, tag `v1.3` (record `runs/release_1_3.rst`). It adds
 the stepping **B1**, in which an opaque layer hides what lies behind it
 exactly (specification, Compositor, Opaque results (B1)), made as an ECO on
 the routed B0 compositor, and it clears the top's global-route overflow.
@@ -31,11 +31,9 @@ A0 and B0 stay buildable from the same commit, on the frozen RTL.
   were started again by hand with the same command, one killed for memory
   and one whose B1 configuration was mended during the run (the record
   says how). The project's own checks passed in A0, B0 and B1 (scan shift, flat timing, targets 47/47, 50/50 and 50/50, route overflow, four-state run).
-- `signoff run --release` passed on `bkh_comp_b1`, `bkh_top_b1`,
-  `bkh_slice_b0` and `bkh_comp_b0`. It did not run to its end on
-  `bkh_slice`, `bkh_comp` and `bkh_top_b0` (stopped or killed for memory),
-  and `bkh_top`'s was still running when the record was written, so the
-  release has **no tag**.
+- `signoff run --release` gave SIGNOFF PASS on all eight configurations,
+  three of them on a second start after the first was stopped or killed
+  for memory. The release is tagged `v1.3`.
 - `make handoff check-handoff`: passed in A0, B0 and B1. Every port arc keeps at least 32.5 ps against its budget (35.0 ps in A0).
 - `signoff/pending` is empty.
 
