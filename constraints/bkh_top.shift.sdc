@@ -75,13 +75,13 @@ set_output_delay {*}$apb -max 2250 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # RESETS
-# The core synchronizer's asynchronous clear also forces s_pix_tready and m_out*_tvalid low, so paths through clear pins are timed.
+# Each synchronizer's asynchronous clear also forces its handshake outputs low (s_pix_tready, m_out*_tvalid, apb_pready), so paths through clear pins are timed.
 set sta_preset_clear_arcs_enabled 1
 # Both resets assert asynchronously and release through a two-flop synchronizer, so only recovery and the forced handshake outputs are bounded.
 set_max_delay -ignore_clock_latency 888 -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
-# The APB master shares apb_rst_n and samples nothing while it is low, so the forced-low pready needs no bound.
-set_false_path -from [get_ports apb_rst_n] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# The APB outputs are bounded by one apb_clk period instead, so that the APB handshake stops within the apb_clk cycle in which apb_rst_n falls.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_rst_n] -to $apb_out
 
 # CLOCK CROSSINGS
 # The commit handshake and status cross through two-flop synchronizers and the shadow set is held stable while they settle, so each crossing is bounded to one core period.

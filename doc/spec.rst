@@ -813,10 +813,13 @@ Top ports
   ``apb_p*`` in and out               apb_clk      2.25 ns         2.72 ns
   ==================================  ===========  ==============  ===============
 
-  The path from ``core_rst_n`` through the synchronizer's asynchronous clear
-  to ``s_pix_tready`` and ``m_out<s>_tvalid`` has no clock. The constraints
-  bound it by a maximum delay of one core period, so that the handshakes
-  stop within the cycle in which the pin falls.
+  The paths from the reset pins through the synchronizers' asynchronous
+  clears to the handshake outputs have no clock. The constraints bound each
+  by a maximum delay of one period of its outputs' clock, output budget
+  included, so that the handshakes stop within the cycle in which the pin
+  falls: 888 ps from ``core_rst_n`` to ``s_pix_tready`` and
+  ``m_out<s>_tvalid``, and 5 ns from ``apb_rst_n`` to ``apb_pready``,
+  ``apb_prdata`` and ``apb_pslverr``.
 
 Partition boundaries
   Each link is registered at both ends. The 861 ps are shared between the

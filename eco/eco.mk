@@ -13,7 +13,7 @@ ECO_GDS_PARTS_bkh_top_b0 := build/bkh_slice_b0/final/bkh_slice.gds build/bkh_com
 # $(call eco_command,LEVEL,FOLDER,START FOLDER[,OTHER SETTINGS])
 eco_command = rm -f build/$(2)/hold_cells_*.txt && $(call pnr_command,eco/eco.tcl,build/$(2)/logs/eco.log, \
 	FLOW_LEVEL=$(1) FLOW_OUT=build/$(2)/place FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=$(call layout_sdc,$(1)) \
-	FLOW_BLOCK_VIEWS="$(ECO_VIEWS_$(2))" ECO_SDC=eco/b0.sdc ECO_START_DIR=$(3) \
+	$(call layout_extra_setting,$(1)) FLOW_BLOCK_VIEWS="$(ECO_VIEWS_$(2))" ECO_SDC=eco/b0.sdc ECO_START_DIR=$(3) \
 	ECO_START_ODB=$(3)/final/$(1).odb ECO_START_SPEF=$(3)/final/$(1).spef $(4))
 eco_outputs = build/$(2)/final/$(1).def build/$(2)/final/$(1).odb build/$(2)/final/$(1).spef \
 	build/$(2)/final/$(1).v build/$(2)/final/8_fill.odb

@@ -49,6 +49,9 @@ proc read_constraint_file {} {
   }
   utl::teeStringBegin
   read_sdc $sdc_file
+  if {[info exists ::env(FLOW_LAYOUT_SDC)] && $::env(FLOW_LAYOUT_SDC) != ""} {
+    read_sdc $::env(FLOW_LAYOUT_SDC)
+  }
   set sdc_messages [utl::teeStringEnd]
 }
 

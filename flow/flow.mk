@@ -26,6 +26,12 @@ export FLOW_HOME
 layout_netlist = $(if $(filter bkh_slice,$(1)),$(SLICE_NETLIST),$(if $(filter bkh_comp,$(1)),$(COMP_NETLIST),$(TOP_NETLIST)))
 layout_sdc = $(if $(filter bkh_slice,$(1)),$(SLICE_SDC),$(if $(filter bkh_comp,$(1)),$(COMP_SDC),$(TOP_SDC)))
 
+# The top's layout stages read the exceptions with which its layout was made
+# after its constraints (constraints/bkh_top.layout.sdc).
+TOP_LAYOUT_SDC ?= constraints/bkh_top.layout.sdc
+layout_extra_sdc = $(if $(filter bkh_top,$(1)),$(TOP_LAYOUT_SDC))
+layout_extra_setting = $(if $(call layout_extra_sdc,$(1)),FLOW_LAYOUT_SDC=$(call layout_extra_sdc,$(1)))
+
 # KIT
 # The kit's files that the stages read are hashed once, into a stamp that
 # every layout stage hashes in turn. The files that the constraints source
@@ -57,7 +63,7 @@ flow_sources = $(or $(flow_sources_of_$(1)),$(eval flow_sources_of_$(1) := $(cal
 
 # A layout stage reads its Tcl files, its level's constraints and the kit.
 # $(1) level, $(2) script
-layout_sources = $(call flow_sources,$(2)) $(call layout_sdc,$(1)) $(LAYOUT_KIT_STAMP)
+layout_sources = $(call flow_sources,$(2)) $(call layout_sdc,$(1)) $(call layout_extra_sdc,$(1)) $(LAYOUT_KIT_STAMP)
 
 # LAYOUT STAGES
 # Each stage has a sources stamp, remade as the makefiles are read, and
@@ -80,7 +86,7 @@ pnr_command = mkdir -p $(dir $(2)) && $(3) $(PNR) -threads $(PNR_THREADS) -log $
 # Placement steps, with the log in place/logs: $(call layout_command,LEVEL,SCRIPT[,LOG NAME[,OTHER SETTINGS]])
 layout_command = $(call pnr_command,$(2),build/$(1)/place/logs/$(or $(3),$(basename $(notdir $(2)))).log,$(4) FLOW_LEVEL=$(1) \
 	FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=$(call layout_sdc,$(1)) \
-	FLOW_SLICE_OUTLINE=build/bkh_slice/place/outline.tcl FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
+	$(call layout_extra_setting,$(1)) FLOW_SLICE_OUTLINE=build/bkh_slice/place/outline.tcl FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
 
 # FLOORPLANS
 # The top's floorplan lists where its V6 land on the partitions' pins, for
@@ -179,7 +185,7 @@ GDS_PARTS_bkh_top := build/bkh_slice/final/bkh_slice.gds build/bkh_comp/final/bk
 # Routed steps, with the log in logs/: $(call routed_command,LEVEL,SCRIPT)
 routed_command = $(call pnr_command,$(2),build/$(1)/logs/$(basename $(notdir $(2))).log,FLOW_LEVEL=$(1) \
 	FLOW_OUT=build/$(1)/place FLOW_NETLIST=$(call layout_netlist,$(1)) FLOW_SDC=$(call layout_sdc,$(1)) \
-	FLOW_BLOCK_VIEWS="$(FINAL_VIEWS_$(1))")
+	$(call layout_extra_setting,$(1)) FLOW_BLOCK_VIEWS="$(FINAL_VIEWS_$(1))")
 
 # $(call stream_command,DEF,GDS,LEFS,PARTS,LOG)
 stream_command = mkdir -p $(dir $(5)) && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py \
