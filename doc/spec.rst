@@ -386,7 +386,10 @@ Throughput
 
 - Slice: one pixel-bin per cycle, so a row of ``SW = 256`` with all 16 bins
   takes ``16 * 262 = 4192`` cycles, exactly the requirement.
-- Input: a row of 1,024 pixels takes 1,024 cycles, a quarter of that.
+- Input: a row of ``WIDTH`` pixels takes ``WIDTH + 6`` cycles (1,030 at
+  1,024 columns), a quarter of the slices' 4,192. The front end issues one
+  column position per cycle, and the three padding positions at each end of
+  a row take a cycle each.
 - Compositor: one result per cycle per lane. A lane waits only on a bank or
   column hazard, which needs a gap after back-pressure, an odd stripe width
   or a stripe narrower than the read-to-write depth.
