@@ -297,8 +297,8 @@ not run.
    * - 22
      - The error table counted every integer disc sum. Widened mattes step by
        4 near full scale, so only radii 4, 6 and 7 have partly covered discs
-       at 4,091 or more (1, 3 and 7 sums), with errors of 3.9 (A0) and 3.0
-       (B1) parts in 4,096, not 4.8 and 3.2 at radii 2 to 7.
+       at 4,091 or more (1, 3 and 7 sums), with errors of at most 3.9 (A0)
+       and 3.1 (B1) parts in 4,096, not 4.8 and 3.2 at radii 2 to 7.
      - minor
      - The table gives the sums that widened mattes can make.
      - the model's self-test recomputes the table

@@ -353,14 +353,15 @@ Opaque results (B1)
   Against exact compositing, which keeps ``4096 * (1 - D / (1023 * N))`` of
   each stored field for a disc sum ``D`` of the widened matte over ``N``
   pixels, the kept share is off by at most the figures below, in parts of
-  4,096 of the stored field. They cover every disc sum that widened mattes
-  can make, at every radius, with the usual reciprocals.
+  4,096 of the stored field and rounded up to a tenth. They cover every
+  disc sum that widened mattes can make, at every radius, with the usual
+  reciprocals.
 
   ===============================  ===========  ====
   result coverage                  A0 and B0    B1
   ===============================  ===========  ====
   below 4,091                      5.5          5.5
-  4,091 or more, disc partly       3.9          3.0
+  4,091 or more, disc partly       3.9          3.1
   covered (radius 4, 6 and 7)
   disc fully covered               5            0
   ===============================  ===========  ====

@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 from fractions import Fraction
@@ -17,11 +18,11 @@ DISC_TABLE = {
 }
 
 # Coverage of a fully covered disc with the usual reciprocals, the least reciprocal that makes it opaque, the kept
-# share's worst error against exact compositing (A0, B1) and the partly covered discs that reach 4,091, typed in
-# from the specification
+# share's worst error against exact compositing (A0, B1, rounded up to a tenth) and the partly covered discs that
+# reach 4,091, typed in from the specification
 FULL_COVERAGE = {0: 4092, 1: 4092, 2: 4092, 3: 4092, 4: 4093, 5: 4091, 6: 4092, 7: 4094}
 LEAST_OPAQUE_RECIPROCAL = {0: 32756, 1: 32756, 2: 6552, 3: 3640, 4: 2520, 5: 1560, 6: 1130, 7: 886}
-KEPT_SHARE_ERRORS = {"below": (5.5, 5.5), "partial": (3.9, 3.0), "full": (5, 0)}
+KEPT_SHARE_ERRORS = {"below": (5.5, 5.5), "partial": (3.9, 3.1), "full": (5, 0)}
 PARTIAL_OPAQUE_SUMS = {0: 0, 1: 0, 2: 0, 3: 0, 4: 1, 5: 0, 6: 3, 7: 7}
 
 failures = []
@@ -125,7 +126,7 @@ def test_kept_share_errors():
     check(partial_opaque == PARTIAL_OPAQUE_SUMS, f"partly covered discs at 4,091 or more per radius: {partial_opaque}")
     figures = []
     for group, (a0, b1) in KEPT_SHARE_ERRORS.items():
-        got = (round(float(worst["a0"][group]), 1), round(float(worst["b1"][group]), 1))
+        got = (math.ceil(worst["a0"][group] * 10) / 10, math.ceil(worst["b1"][group] * 10) / 10)
         check(got == (a0, b1), f"kept share error {group}: A0 {got[0]}, B1 {got[1]}, specified {a0}, {b1}")
         figures.append(f"{group} {got[0]}/{got[1]}")
     return (f"kept share against exact compositing, A0/B1: {', '.join(figures)}; "
