@@ -77,9 +77,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at the addresses below. Bits not listed read
-as zero and ignore writes. An access to any other address, or to an address
-that is not a multiple of 4, completes with ``apb_pslverr`` high, ignores
-the write and reads zero.
+as zero and, except in ``WIDTH`` and ``HEIGHT``, ignore writes. An access
+to any other address, or to an address that is not a multiple of 4,
+completes with ``apb_pslverr`` high, ignores the write and reads zero.
 
 =================  ===============  ==========  ======  =============================================
 register           address          bits        reset   meaning
@@ -92,9 +92,13 @@ register           address          bits        reset   meaning
                                                         request until its acknowledge is seen low
 ``STATUS``         0x004            [2]         0       ``COMMITTED``: the shadow set equals the last
                                                         completed commit
-``WIDTH``          0x008            [10:0]      8       frame width, rounded down to a multiple
-                                                        of 4 and clamped to 8 to 1,024 on write
-``HEIGHT``         0x00C            [10:0]      1       frame height, clamped to 1 to 1,024 on write
+``WIDTH``          0x008            [10:0]      8       frame width. The whole 32-bit word written
+                                                        is rounded down to a multiple of 4 and
+                                                        clamped to 8 to 1,024, so any value above
+                                                        1,024 gives 1,024
+``HEIGHT``         0x00C            [10:0]      1       frame height. The whole 32-bit word written
+                                                        is clamped to 1 to 1,024, so any value
+                                                        above 1,024 gives 1,024
 ``THRESHOLD[i]``   0x040 + 4i,      [9:0]       0       depth threshold ``i``, i = 0 to 14;
                    i = 0 to 14                          0x07C is not mapped
 ``RADIUS[b]``      0x080 + 4b       [2:0]       0       disc radius of bin ``b`` in half pixels
