@@ -171,8 +171,16 @@ Shadow write during a commit
   the values from before the write.
 
 Shadow write as an automatic commit would start
-  The write wins. It clears the committed flag, so no automatic commit
-  starts, and ``s_pix_tready`` stays low until software commits.
+  The automatic commit starts in the ``apb_clk`` cycle in which the APB side
+  first sees the configured level low. A shadow write whose access phase has
+  begun by that cycle wins. It clears the committed flag, no automatic
+  commit starts, and ``s_pix_tready`` stays low until software commits. A
+  shadow write whose access phase begins later waits with ``apb_pready`` low
+  until the automatic commit has ended, and the core loads the committed
+  set. The write then lands and clears the flag. At the ports, the
+  configured level is seen low within three ``apb_clk`` cycles of the reset
+  reaching the core, and a shadow write on the bus in that window may go
+  either way.
 
 APB access during a core reset
   Reads and writes of the shadow set complete normally while no commit is
