@@ -90,8 +90,10 @@ register           address          bits        reset   meaning
                                                         pending set, seen through a synchronizer
 ``STATUS``         0x004            [1]         0       ``BUSY``: a commit is running, from its
                                                         request until its acknowledge is seen low
-``STATUS``         0x004            [2]         0       ``COMMITTED``: the shadow set equals the last
-                                                        completed commit
+``STATUS``         0x004            [2]         0       ``COMMITTED``: the shadow set equals the set
+                                                        that the last commit loaded. It rises when
+                                                        the acknowledge is seen, while ``BUSY`` can
+                                                        still be high
 ``WIDTH``          0x008            [10:0]      8       frame width. The whole 32-bit word written
                                                         is rounded down to a multiple of 4 and
                                                         clamped to 8 to 1,024, so any value above
@@ -109,8 +111,8 @@ register           address          bits        reset   meaning
   value, not the set in use.
 - ``STATUS`` is read only. A write to it completes without error and is
   ignored.
-- Writing the shadow set clears ``STATUS.COMMITTED``. A completed commit
-  sets it, and an APB reset clears it.
+- Writing the shadow set clears ``STATUS.COMMITTED``, and so does an APB
+  reset.
 - ``apb_pready`` rises in the second cycle of the access phase, so a transfer
   takes at least three ``apb_clk`` cycles. A write to the shadow set or to
   ``CONTROL`` while a commit is running waits with ``apb_pready`` low until
@@ -127,9 +129,9 @@ A commit carries the whole shadow set into the core as one set. It runs
 from the write to ``CONTROL`` that starts it until the core has acknowledged
 and the four-phase handshake has returned to idle, which takes about nine
 ``apb_clk`` cycles. During that time the shadow set cannot change. When it
-ends, the set has been loaded into the pending set and the committed flag is
-set. ``STATUS`` shows the commit running from the first read after the write
-that started it.
+ends, the set has been loaded into the pending set, and the committed flag
+has risen with the acknowledge, before ``BUSY`` fell. ``STATUS`` shows the
+commit running from the first read after the write that started it.
 
 The pending set becomes active at the next frame boundary at the input, the
 cycle in which the first pixel of a frame is taken. The thresholds apply to

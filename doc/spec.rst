@@ -418,12 +418,13 @@ that fell in the meantime (an APB reset) leaves the pending set untouched.
 The pending set becomes active while the front end is between frames, so at
 the latest at the next frame boundary at the input.
 
-The APB side keeps a committed flag. A completed commit sets it, and any
-write to the shadow set or an APB reset clears it. The core reports a
-configured level, high once a set has been loaded and cleared by a core
-reset. When the configured level is low, the committed flag is set and no
-commit is running, the APB side starts a commit by itself. ``s_pix_tready``
-stays low until the core holds an active or pending set.
+The APB side keeps a committed flag. It is set when the APB side sees the
+acknowledge, and any write to the shadow set or an APB reset clears it. The
+core reports a configured level, high once a set has been loaded and
+cleared by a core reset. When the configured level is low, the committed
+flag is set and no commit is running, the APB side starts a commit by
+itself. ``s_pix_tready`` stays low until the core holds an active or
+pending set.
 
 The shadow set crosses as qualified data. It is stable from the APB edge
 that raises the request until the commit has ended, and the core copies it
