@@ -247,8 +247,10 @@ Resets
   words not yet delivered are lost. After the release the source starts a
   new frame.
 - After a core reset alone the block copies the last committed settings
-  again by itself, and ``s_pix_tready`` rises once they have arrived. After
-  an APB reset software must write and commit a set again.
+  again by itself if no shadow register was written since that commit
+  (``STATUS.COMMITTED`` set), and ``s_pix_tready`` rises once they have
+  arrived. Otherwise software must commit again. After an APB reset
+  software must write and commit a set again.
 - ``apb_pready`` is low while the APB domain is in reset. An access that
   starts in the first cycle after the release waits two or three
   ``apb_clk`` cycles.

@@ -444,9 +444,10 @@ two local stages. Clock gates are open while their domain is in reset.
 A core reset alone clears the front end, the slices, the compositor, the
 output buffers, the staging, pending and active sets and the configured
 level. The APB registers keep their values, and the APB side copies the
-committed set again. An APB reset alone returns the shadow set to its reset
-values (``WIDTH`` 8, ``HEIGHT`` 1, the rest 0) and clears the committed flag
-and any commit in progress. The core keeps its sets.
+committed set again if the committed flag is set. An APB reset alone
+returns the shadow set to its reset values (``WIDTH`` 8, ``HEIGHT`` 1, the
+rest 0) and clears the committed flag and any commit in progress. The core
+keeps its sets.
 
 Memories are not cleared. No logic reads a line buffer word before it was
 written, because the slot masks are cleared and a slot is swept only after
