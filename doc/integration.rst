@@ -252,8 +252,11 @@ Resets
   arrived. Otherwise software must commit again. After an APB reset
   software must write and commit a set again.
 - ``apb_pready`` is low while the APB domain is in reset. An access that
-  starts in the first cycle after the release waits two or three
-  ``apb_clk`` cycles.
+  starts in the first cycle after the release completes as any other, with
+  ``apb_pready`` high in the second cycle of its access phase, because its
+  setup phase covers the synchronizer's release of two edges. Only a
+  release of three edges, when the synchronizer's first stage goes
+  metastable, adds one wait state.
 
 Scan
 ----

@@ -118,9 +118,12 @@ register           address          bits        reset   meaning
   ``CONTROL`` while a commit is running waits with ``apb_pready`` low until
   the commit has ended, and then completes.
 - ``apb_pready`` is low while the APB domain is in reset. An access whose
-  setup phase falls in the first cycle after ``apb_rst_n`` rises waits until
-  the synchronizer has released, two or three ``apb_clk`` cycles, and then
-  completes normally.
+  setup phase falls in the first cycle after ``apb_rst_n`` rises completes
+  as any other, with ``apb_pready`` high in the second cycle of its access
+  phase and with its usual data and response, because the setup phase
+  covers the synchronizer's release of two edges. Only a release of three
+  edges, when the synchronizer's first stage goes metastable, adds one wait
+  state.
 
 Commit
 ------
