@@ -245,8 +245,8 @@ not run.
        committed. An APB reset followed by a core reset copies a cleared set
        with ``WIDTH`` 0.
      - serious
-     - A committed flag on the APB side is set by a completed commit and
-       cleared by any shadow write or APB reset. The copy is repeated only
+     - A committed flag on the APB side is set when it sees a commit's
+       acknowledge and cleared by any shadow write or APB reset. The copy is repeated only
        while it is set.
      - test=commit, one shadow write during a commit, then a core reset;
        test=resets, a whole set written but not committed, then a core reset;
