@@ -161,12 +161,12 @@ ports                                                           dir   clock     
 ==============================================================  ====  ==========  ========  ===
 
 ``core_rst_n`` and ``apb_rst_n`` have no clock, and no hold is checked on
-them. The constraints bound every path from them to 888 ps, including the
-paths through the synchronizers' clears to the forced ``s_pix_tready`` and
-``m_out<s>_tvalid``. The paths from ``apb_rst_n`` to ``apb_pready``,
-``apb_prdata`` and ``apb_pslverr`` are bounded to one ``apb_clk`` period
-(5 ns) with the output budget, so ``apb_pready`` is low at the port within
-2.75 ns of the pin falling.
+them. The constraints bound the paths from ``apb_rst_n`` to ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` to one ``apb_clk`` period (5 ns) with the
+output budget, so ``apb_pready`` is low at the port within 2.75 ns of the
+pin falling, and every other path from the two pins to 888 ps, including
+those through the synchronizers' clears to the forced ``s_pix_tready`` and
+``m_out<s>_tvalid``.
 
 ``shift`` mode (both clocks at 10 ns, ``scan_en`` held at 1):
 
