@@ -71,7 +71,7 @@ bkh_top,die_area_um2,140255
 bkh_top,excepted_endpoints,16444
 bkh_top,exceptions,18
 bkh_top,hold_slack_ns,0.010001
-bkh_top,max_delays_ns,0.888
+bkh_top,max_delays_ns,5.888
 bkh_top,outline_ratio,2
 bkh_top,period_ns,0.888
 bkh_top,power_mw,236.919
@@ -86,7 +86,7 @@ bkh_top_b0,die_area_um2,140255
 bkh_top_b0,excepted_endpoints,16444
 bkh_top_b0,exceptions,18
 bkh_top_b0,hold_slack_ns,0.012739
-bkh_top_b0,max_delays_ns,0.888
+bkh_top_b0,max_delays_ns,5.888
 bkh_top_b0,outline_ratio,2
 bkh_top_b0,period_ns,0.888
 bkh_top_b0,power_mw,237.217
@@ -101,7 +101,7 @@ bkh_top_b1,die_area_um2,140255
 bkh_top_b1,excepted_endpoints,16444
 bkh_top_b1,exceptions,18
 bkh_top_b1,hold_slack_ns,0.012739
-bkh_top_b1,max_delays_ns,0.888
+bkh_top_b1,max_delays_ns,5.888
 bkh_top_b1,outline_ratio,2
 bkh_top_b1,period_ns,0.888
 bkh_top_b1,power_mw,237.24

@@ -19,6 +19,38 @@ floorplan.
 
 ## Status
 
+The top's configurations are **SIGNOFF OPEN** at commit `a1887de`, on one
+item. Since release 1.3 the paths from `apb_rst_n` to `apb_prdata`,
+`apb_pready` and `apb_pslverr` are bounded to one `apb_clk` period (5 ns,
+the 2.25 ns output budget included) in place of a false path, so the APB
+handshake stops within the cycle in which the pin falls; the RTL and the
+layouts are release 1.3's, byte for byte. `make signoff` at `a1887de`
+(record `runs/apb_reset_1.rst`):
+
+- `bkh_slice`, `bkh_comp`, `bkh_slice_b0`, `bkh_comp_b0` and `bkh_comp_b1`:
+  SIGNOFF PASS, with release 1.3's figures.
+- `bkh_top`, `bkh_top_b0` and `bkh_top_b1`: SIGNOFF OPEN, every item passed
+  but `sdc`. The locked limit on `set_max_delay` is 0.888 ns (one core
+  period), against the 5 ns bound. That limit misstates the requirements
+  for this path: 0.888 ns less the APB output budget is below zero, which
+  would leave the handshake after the pin falls unbounded. The two limit
+  items of each top stand in `signoff/pending` with that reason.
+- The path meets its bound in A0, B0 and B1 with +2.510 ns at SS and
+  +2.626 ns at FF (240 ps and 124 ps inside the block); under the false
+  path it was not timed.
+- The project's own checks passed in A0, B0 and B1, and `make handoff
+  check-handoff` passed in all three, with release 1.3's figures; the
+  hand-off SDC carries the 5 ns bound.
+
+Also since release 1.3, with no change to RTL, tests or layout, the
+documents give the design's behaviour at its ports in seven places where
+they did not: the input cost of a row (WIDTH + 6 cycles), the B1 error
+bound of a partly covered disc at coverage 4,091 or more (3.1 parts in
+4,096), WIDTH and HEIGHT written above bit 10, a shadow write as an
+automatic commit starts, when STATUS.COMMITTED rises, the automatic copy
+after a core reset, and an access in the first cycle after `apb_rst_n`
+rises.
+
 Release 1.3 is commit `80ce63c`, tag `v1.3` (record `runs/release_1_3.rst`). It adds
 the stepping **B1**, in which an opaque layer hides what lies behind it
 exactly (specification, Compositor, Opaque results (B1)), made as an ECO on
@@ -35,7 +67,7 @@ A0 and B0 stay buildable from the same commit, on the frozen RTL.
   three of them on a second start after the first was stopped or killed
   for memory. The release is tagged `v1.3`.
 - `make handoff check-handoff`: passed in A0, B0 and B1. Every port arc keeps at least 32.5 ps against its budget (35.0 ps in A0).
-- `signoff/pending` is empty.
+- `signoff/pending` was empty at the release.
 
 Behind the release:
 
@@ -64,6 +96,13 @@ Behind the release:
 
 Open items and known weaknesses, each with its cause in the record named:
 
+- The tops are SIGNOFF OPEN on the `sdc` limit of the APB reset bound
+  (above, `runs/apb_reset_1.rst`), so no release follows release 1.3.
+- The top's layout stages and ECOs read `constraints/bkh_top.layout.sdc`,
+  the earlier false path, after the constraints, so that the layout
+  rebuilds as made; sign-off, the hand-off views and the own checks time
+  the 5 ns bound on it. A layout made at the bound would place differently
+  and need its ECOs again.
 - The blockage gives the router a better chance, not a margin: 42 gcell
   edges at the west end have no free track, and one of four perturbed
   placements still ended 1 track over (`runs/overflow_top_2.rst`).
@@ -125,7 +164,8 @@ integration what it needs.
 
 Figures are from release 1.3 (`make signoff` on a clean checkout, whole
 sign-off, and the project's own checks on sign-off's extraction) unless the
-row names another run. B1 changes only the compositor, so its slice and
+row names another run. `make signoff` at `a1887de` (record `apb_reset_1`)
+gave the same sign-off figures on the same layouts. B1 changes only the compositor, so its slice and
 top figures are B0's layouts read with the B1 compositor.
 
 | target | required | A0 measured | B0 measured | B1 measured |
@@ -145,6 +185,7 @@ top figures are B0's layouts read with the B1 compositor.
 | top outline ratio | 1.99 to 2.01 | 2.000 (529.6 x 264.8 um) | same | same |
 | top channels | at most 12 um | 6.05 to 11.90 um | same | same |
 | static IR drop, slice / compositor / top | 0.5% / 0.5% / 2.5% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% |
+| `apb_rst_n` to the APB outputs | one `apb_clk` period, 5 ns with the output budget | +2.510 ns SS, +2.626 ns FF (`apb_reset_1`) | +2.510 / +2.626 ns | +2.510 / +2.626 ns |
 | DRC, LVS | clean | clean at every level | clean at every level | clean at every level |
 | global-route overflow into detailed routing | none | 0 tracks at every level | 0 in every ECO route | 0 in every ECO route |
 | mutants caught, design benches | at least 85% (control 70%) | 96.7% / 86.7% / 93.3% (control 95% / 95% / 85%) | same benches | same shares on the B1 RTL |
@@ -154,7 +195,7 @@ top figures are B0's layouts read with the B1 compositor.
 
 The figures come from the runs named, each recorded under `runs/` with the
 commit of its netlist and scripts (table in `runs/index.rst`, sign-off
-figures in `runs/signoff.csv`, written by this run). Every path through a
+figures in `runs/signoff.csv`, rewritten by the `apb_reset_1` run with the same figures but the tops' `max_delays_ns`). Every path through a
 macro rests on a typical-only view, so those figures are estimates. The
 compositor is 1.8 times its cell estimate because of the exact
 per-channel divider of the final pixel; it stays inside the planned bound
@@ -167,7 +208,7 @@ of its sign-off configuration.
 | `rtl/` | SystemVerilog RTL: `common/` (package, clock gate, synchronizers, SRAM wrappers), `slice/`, `comp/`, `top/`, frozen since `a8d4d86` with their hashes in `frozen.sha256`; `b1/`, the B1 patch to the compositor lane |
 | `tb/` | top-level testbench, macro and clock gate models for the project's own simulations, unit benches |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `constraints/` | SDC per level and mode (`func`, `shift`), and `bkh_top.layout.sdc`, read only by the top's layout stages and ECOs |
 | `flow/` | floorplan, power grid, taps, scan, placement, clock tree, routing and view scripts, and the flow's make include |
 | `eco/` | the ECO stage of B0 and B1, the B1 patch step, settings, targets and make include |
 | `scripts/` | the project's own checks |
