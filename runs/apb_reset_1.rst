@@ -7,8 +7,9 @@ one ``apb_clk`` period (5 ns, the 2.25 ns output budget included) in the
 top's ``func`` and ``shift`` constraints. This record gives the sign-off of
 the three top configurations at that bound, with the layouts unchanged, and
 the hand-off views built from it. The figures below are from a
-``make signoff`` of ``a1887de`` (``c88af08`` with document changes only) in
-a clone whose ``build/`` was an empty folder.
+``make signoff`` of ``a1887de`` (``c88af08`` with changes to documents and
+to ``signoff/pending`` only) in a checkout whose ``build/`` was an empty
+folder.
 
 Cause
 -----
