@@ -51,14 +51,18 @@ Layout unchanged
 ----------------
 
 A second clone at ``b9a71b5`` (release 1.3's record commit, with the false
-path) ran ``make layout`` from an empty ``build/`` beside this run. Every
-level's final DEF, netlist and SPEF and every partition view (56 files
-over A0, B0 and B1) are byte for byte equal (``cmp``). The eight GDS files
-differ only in their BGNLIB and BGNSTR records, the time stamps: with those
-records' contents blanked, their SHA-256 sums are equal (a short script
-that walks the GDS records; on A0's slice against B0's slice it reports a
-difference). The routed layouts signed off here are therefore release
-1.3's.
+path) ran ``make layout`` from an empty ``build/`` beside this run, and
+``scripts/compare_layouts.py`` compared the two builds::
+
+    python3 scripts/compare_layouts.py build B9A71B5_CLONE/build
+    compare_layouts: 64 of 64 files equal
+
+Every level's final DEF, netlist and SPEF and every partition view in A0,
+B0 and B1 are equal byte for byte, and the eight GDS files once the time
+stamps of their BGNLIB and BGNSTR records are blanked. The script fails
+on a bad input: A0's slice GDS against B0's and A0's top DEF against
+B0's each differ (exit 1), as do a GDS cut short and a build with files
+missing. The routed layouts signed off here are therefore release 1.3's.
 
 Commands
 --------
@@ -174,4 +178,5 @@ Not run
   path report of it was written, since sign-off's setup report lists only
   the worst paths.
 - The layout was not made again at the new constraints; the comparison
-  above shows it is release 1.3's.
+  above shows it is release 1.3's. For the same reason no layout picture
+  was drawn: ``runs/images/bkh_top_block.png`` shows this layout.

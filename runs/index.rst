@@ -109,9 +109,9 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``eco_b1_1``               comp       cf7ae9f    sign-off, bench  +20.8      0           +10.5   0         0      0.30% changed
 ``eco_b1_1``               top        cf7ae9f    timing only      +35.0      0           +9.8    n/r       n/r    B0 layout
 ``eco_b1_1`` flat          flat       cf7ae9f    flat timing      +13.1      0           +9.7    n/r       n/r    routed levels
-``apb_reset_1``            top        a1887de    sign-off, sdc    +62.7      0           +10.0   n/r       0      release 1.3 layout
-``apb_reset_1`` B0         top        a1887de    sign-off, sdc    +33.2      0           +12.7   n/r       0      release 1.3 layout
-``apb_reset_1`` B1         top        a1887de    sign-off, sdc    +33.2      0           +12.7   n/r       0      release 1.3 layout
+``apb_reset_1``            top        a1887de    sign-off, sdc    +62.7      0           +10.0   0         0      release 1.3 layout
+``apb_reset_1`` B0         top        a1887de    sign-off, sdc    +33.2      0           +12.7   0         0      release 1.3 layout
+``apb_reset_1`` B1         top        a1887de    sign-off, sdc    +33.2      0           +12.7   0         0      release 1.3 layout
 ``apb_reset_1`` flat A0    flat       a1887de    flat timing      +25.4      0           +8.8    n/r       n/r    all levels
 ``apb_reset_1`` flat B0    flat       a1887de    flat timing      +11.3      0           +8.0    n/r       n/r    all levels
 ``apb_reset_1`` flat B1    flat       a1887de    flat timing      +11.2      0           +5.9    n/r       n/r    all levels

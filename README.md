@@ -96,8 +96,7 @@ Behind the release:
 
 Open items and known weaknesses, each with its cause in the record named:
 
-- The tops are SIGNOFF OPEN on the `sdc` limit of the APB reset bound
-  (above, `runs/apb_reset_1.rst`), so no release follows release 1.3.
+- The tops are SIGNOFF OPEN on their `sdc` limit items (Status, above).
 - The top's layout stages and ECOs read `constraints/bkh_top.layout.sdc`,
   the earlier false path, after the constraints, so that the layout
   rebuilds as made; sign-off, the hand-off views and the own checks time
