@@ -8,7 +8,7 @@ clock_slew_ps = 60
 
 [timing]
 max_slew_ns = 0.150
-max_delay_ns = 0.888
+max_delay_ns = 5.0  # one apb_clk period: the bound from apb_rst_n to the APB outputs, output budget included
 
 [[timing.clock]]
 name = "core_clk"
