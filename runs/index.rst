@@ -115,6 +115,12 @@ record                     level      commit     stage reached    WNS (ps)   TNS
 ``apb_reset_1`` flat A0    flat       a1887de    flat timing      +25.4      0           +8.8    n/r       n/r    all levels
 ``apb_reset_1`` flat B0    flat       a1887de    flat timing      +11.3      0           +8.0    n/r       n/r    all levels
 ``apb_reset_1`` flat B1    flat       a1887de    flat timing      +11.2      0           +5.9    n/r       n/r    all levels
+``apb_reset_2``            top        e6d427c    sign-off, PASS   +62.7      0           +10.0   0         0      release 1.3 layout
+``apb_reset_2`` B0         top        e6d427c    sign-off, PASS   +33.2      0           +12.7   0         0      release 1.3 layout
+``apb_reset_2`` B1         top        e6d427c    sign-off, PASS   +33.2      0           +12.7   0         0      release 1.3 layout
+``apb_reset_2`` flat A0    flat       e6d427c    flat timing      +25.4      0           +8.8    n/r       n/r    all levels
+``apb_reset_2`` flat B0    flat       e6d427c    flat timing      +11.3      0           +8.0    n/r       n/r    all levels
+``apb_reset_2`` flat B1    flat       e6d427c    flat timing      +11.2      0           +5.9    n/r       n/r    all levels
 =========================  =========  =========  ===============  =========  ==========  ======  ========  =====  ===============
 
 ``n/r`` is a figure that the stage does not report, ``n/a`` one that the

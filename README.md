@@ -19,37 +19,18 @@ floorplan.
 
 ## Status
 
-The top's configurations are **SIGNOFF OPEN** at commit `a1887de`, on one
-item. Since release 1.3 the paths from `apb_rst_n` to `apb_prdata`,
-`apb_pready` and `apb_pslverr` are bounded to one `apb_clk` period (5 ns,
-the 2.25 ns output budget included) in place of a false path, so the APB
-handshake stops within the cycle in which the pin falls; the RTL and the
-layouts are release 1.3's, byte for byte. `make signoff` at `a1887de`
-(record `runs/apb_reset_1.rst`):
+All eight configurations are **SIGNOFF PASS** at commit `e6d427c`, from one
+`make signoff` of a clean checkout (record `runs/apb_reset_2.rst`):
+`bkh_slice`, `bkh_comp`, `bkh_top`, their B0 configurations, `bkh_comp_b1`
+and `bkh_top_b1`. The project's own checks passed in A0, B0 and B1, `make
+handoff check-handoff` passed in all three, and `signoff/pending` is empty.
+The RTL and the layouts are release 1.3's.
 
-- `bkh_slice`, `bkh_comp`, `bkh_slice_b0`, `bkh_comp_b0` and `bkh_comp_b1`:
-  SIGNOFF PASS, with release 1.3's figures.
-- `bkh_top`, `bkh_top_b0` and `bkh_top_b1`: SIGNOFF OPEN, every item passed
-  but `sdc`. The locked limit on `set_max_delay` is 0.888 ns (one core
-  period), against the 5 ns bound. That limit misstates the requirements
-  for this path: 0.888 ns less the APB output budget is below zero, which
-  would leave the handshake after the pin falls unbounded. The two limit
-  items of each top stand in `signoff/pending` with that reason.
-- The path meets its bound in A0, B0 and B1 with +2.510 ns at SS and
-  +2.626 ns at FF (240 ps and 124 ps inside the block); under the false
-  path it was not timed.
-- The project's own checks passed in A0, B0 and B1, and `make handoff
-  check-handoff` passed in all three, with release 1.3's figures; the
-  hand-off SDC carries the 5 ns bound.
-
-Also since release 1.3, with no change to RTL, tests or layout, the
-documents give the design's behaviour at its ports in seven places where
-they did not: the input cost of a row (WIDTH + 6 cycles), the B1 error
-bound of a partly covered disc at coverage 4,091 or more (3.1 parts in
-4,096), WIDTH and HEIGHT written above bit 10, a shadow write as an
-automatic commit starts, when STATUS.COMMITTED rises, the automatic copy
-after a core reset, and an access in the first cycle after `apb_rst_n`
-rises.
+The paths from `apb_rst_n` to `apb_prdata`, `apb_pready` and `apb_pslverr`
+are bounded to one `apb_clk` period (5 ns, the 2.25 ns output budget
+included), so the APB handshake stops within the cycle in which the pin
+falls. They meet the bound in A0, B0 and B1 with +2.510 ns at SS and
++2.626 ns at FF.
 
 Release 1.3 is commit `80ce63c`, tag `v1.3` (record `runs/release_1_3.rst`). It adds
 the stepping **B1**, in which an opaque layer hides what lies behind it
@@ -96,12 +77,11 @@ Behind the release:
 
 Open items and known weaknesses, each with its cause in the record named:
 
-- The tops are SIGNOFF OPEN on their `sdc` limit items (Status, above).
-- The top's layout stages and ECOs read `constraints/bkh_top.layout.sdc`,
-  the earlier false path, after the constraints, so that the layout
-  rebuilds as made; sign-off, the hand-off views and the own checks time
-  the 5 ns bound on it. A layout made at the bound would place differently
-  and need its ECOs again.
+- The top's layout stages and ECOs read `constraints/bkh_top.layout.sdc`
+  after the constraints, which leaves the paths from `apb_rst_n` to the APB
+  outputs unbounded, so that the layout rebuilds as it was made. Sign-off,
+  the hand-off views and the own checks time the 5 ns bound on it. A layout
+  made at the bound would place differently and need its ECOs again.
 - The blockage gives the router a better chance, not a margin: 42 gcell
   edges at the west end have no free track, and one of four perturbed
   placements still ended 1 track over (`runs/overflow_top_2.rst`).
@@ -152,8 +132,8 @@ and each top after its partitions, and then the project's own checks for
 each stepping (scan shift through every chain, flat timing,
 the targets that sign-off does not measure, the overflow that each level's
 last global route ends with, the four-state run). It runs
-outside CI and took 2 h 54 min from a clean checkout in release 1.3, with
-two top runs started again by hand. At most four sign-off runs can run at a
+outside CI and took 2 h 26 min from a clean checkout at `e6d427c`
+(record `apb_reset_2`). At most four sign-off runs can run at a
 time: five ran out of memory in release 1.3, and six in release 1.0. `make handoff` and
 `make check-handoff` then build and check the hand-off views in
 `build/handoff/a0`, `build/handoff/b0` and `build/handoff/b1`; `doc/integration.rst` gives chip
@@ -163,7 +143,7 @@ integration what it needs.
 
 Figures are from release 1.3 (`make signoff` on a clean checkout, whole
 sign-off, and the project's own checks on sign-off's extraction) unless the
-row names another run. `make signoff` at `a1887de` (record `apb_reset_1`)
+row names another run. `make signoff` at `e6d427c` (record `apb_reset_2`)
 gave the same sign-off figures on the same layouts. B1 changes only the compositor, so its slice and
 top figures are B0's layouts read with the B1 compositor.
 
@@ -184,7 +164,7 @@ top figures are B0's layouts read with the B1 compositor.
 | top outline ratio | 1.99 to 2.01 | 2.000 (529.6 x 264.8 um) | same | same |
 | top channels | at most 12 um | 6.05 to 11.90 um | same | same |
 | static IR drop, slice / compositor / top | 0.5% / 0.5% / 2.5% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% | 0.36% / 0.30% / 0.74% |
-| `apb_rst_n` to the APB outputs | one `apb_clk` period, 5 ns with the output budget | +2.510 ns SS, +2.626 ns FF (`apb_reset_1`) | +2.510 / +2.626 ns | +2.510 / +2.626 ns |
+| `apb_rst_n` to the APB outputs | one `apb_clk` period, 5 ns with the output budget | +2.510 ns SS, +2.626 ns FF (`apb_reset_2`) | +2.510 / +2.626 ns | +2.510 / +2.626 ns |
 | DRC, LVS | clean | clean at every level | clean at every level | clean at every level |
 | global-route overflow into detailed routing | none | 0 tracks at every level | 0 in every ECO route | 0 in every ECO route |
 | mutants caught, design benches | at least 85% (control 70%) | 96.7% / 86.7% / 93.3% (control 95% / 95% / 85%) | same benches | same shares on the B1 RTL |
@@ -194,7 +174,7 @@ top figures are B0's layouts read with the B1 compositor.
 
 The figures come from the runs named, each recorded under `runs/` with the
 commit of its netlist and scripts (table in `runs/index.rst`, sign-off
-figures in `runs/signoff.csv`, rewritten by the `apb_reset_1` run with the same figures but the tops' `max_delays_ns`). Every path through a
+figures in `runs/signoff.csv`, last written by the `apb_reset_2` run). Every path through a
 macro rests on a typical-only view, so those figures are estimates. The
 compositor is 1.8 times its cell estimate because of the exact
 per-channel divider of the final pixel; it stays inside the planned bound
